@@ -9,6 +9,11 @@ proc ::report_stop_timing {} {
   report_tns -min
 }
 
+# Scan chains leaf by leaf
+source $::env(SCAN_SCRIPT_DIR)/scan_reorder.tcl
+scan_reorder -chains 8 -input scan_in -output scan_out -lockup DLLx1_ASAP7_75t_R \
+  -report $::env(REPORTS_DIR)/scan_chains.rpt
+
 # Port delays from the tree
 # The constraints are read again now that the registers see the tree's
 # insertion delay, so that each port delay counts from the mean arrival.

@@ -23,9 +23,11 @@ MESH_STOP_FLOORPLAN_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/floorplan.tcl \
 	flow/mesh_stop/supply_pins.tcl flow/scan/scan_swap.tcl
 MESH_STOP_PLACE_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/scan_stitch.tcl \
 	flow/scan/scan_stitch.tcl
-MESH_STOP_CTS_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/cts_setup.tcl flow/mesh_stop/cts.tcl \
+MESH_STOP_CTS_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/cts_setup.tcl flow/mesh_stop/cts.tcl flow/scan/scan_reorder.tcl \
 	constraints/mesh_stop/flow.sdc constraints/mesh_stop/ports.sdc
 MESH_STOP_GRT_INPUTS = $(MESH_STOP_CONFIG)
+MESH_STOP_ROUTE_INPUTS = $(MESH_STOP_CONFIG)
+MESH_STOP_FINAL_INPUTS = $(MESH_STOP_CONFIG)
 
 # The stamp holds the inputs' checksums and is rewritten only when they change
 define MESH_STOP_STAMP
@@ -39,6 +41,8 @@ $(eval $(call MESH_STOP_STAMP,floorplan,FLOORPLAN))
 $(eval $(call MESH_STOP_STAMP,place,PLACE))
 $(eval $(call MESH_STOP_STAMP,cts,CTS))
 $(eval $(call MESH_STOP_STAMP,grt,GRT))
+$(eval $(call MESH_STOP_STAMP,route,ROUTE))
+$(eval $(call MESH_STOP_STAMP,final,FINAL))
 
 .PHONY: mesh-stop-always
 mesh-stop-always:
@@ -71,14 +75,27 @@ $(MESH_STOP_RESULTS)/4_cts.odb: $(MESH_STOP_RESULTS)/3_place.odb $(MESH_STOP_STA
 $(MESH_STOP_RESULTS)/5_1_grt.odb: $(MESH_STOP_RESULTS)/4_cts.odb $(MESH_STOP_STAMPS)/grt.sha256
 	$(MESH_STOP_ORFS) do-5_1_grt
 
+# Detailed routing and fill cells. The router alone gets eight threads, fixed
+# like the other stages' four so that its result repeats.
+$(MESH_STOP_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_1_grt.odb $(MESH_STOP_STAMPS)/route.sha256
+	$(MESH_STOP_ORFS) NUM_CORES=8 do-5_2_route
+	$(MESH_STOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, extraction, the final report and the GDS
+$(MESH_STOP_RESULTS)/6_final.gds: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/final.sha256
+	$(MESH_STOP_ORFS) do-finish
+	$(MESH_STOP_ORFS) do-gds
+
 .PHONY: mesh_stop-synth mesh_stop-floorplan mesh_stop-place mesh_stop-ci-place
 mesh_stop-synth: $(MESH_STOP_RESULTS)/1_synth.odb
 mesh_stop-floorplan: $(MESH_STOP_RESULTS)/2_floorplan.odb
 mesh_stop-place: $(MESH_STOP_RESULTS)/3_place.odb
 
-.PHONY: mesh_stop-cts mesh_stop-grt
+.PHONY: mesh_stop-cts mesh_stop-grt mesh_stop-route mesh_stop-final
 mesh_stop-cts: $(MESH_STOP_RESULTS)/4_cts.odb
 mesh_stop-grt: $(MESH_STOP_RESULTS)/5_1_grt.odb
+mesh_stop-route: $(MESH_STOP_RESULTS)/5_route.odb
+mesh_stop-final: $(MESH_STOP_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed stop
 .PHONY: mesh_stop-check-floorplan
