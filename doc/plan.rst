@@ -450,6 +450,14 @@ Abutment joins chain k of every stop into row chain k. The row's own flops form 
      - through the row's own flops
      - 1,346 to 1,347 flops and a lockup latch
 
+Chains are stitched by location after global placement, before any clock tree exists. Each stop's flops are
+split into eight horizontal bands of equal count, and each band is chained west to east. Once the stop's tree is
+built, each chain is reordered leaf by leaf: the same flops in the same chain, but grouped by the clock leaf that
+drives them, the leaves in order from west to east. A link between two flops on one leaf sees almost no skew,
+while one between leaves sees up to the tree's spread (about 34 ps at FF), more than a scan flop's clock-to-output
+less its SI hold. Before the reordering 517 of the 5,792 links in a stop shared a leaf and hold repair buffered
+nearly every link; after it 4,534 do (run stop-4).
+
 Shift time is set by the longest chain, about 58 us per load at 100 MHz. Synthesis adds no clock gates of its
 own: Yosys's clock gate pass ties the test enable low, which would stop those registers in ``shift``, so every
 gate is written in the RTL. Clock gates are the kit's ICG cells

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/mesh_stop/results/asap7/mesh_stop/base/1_2_yosys.v"
-odb = "build/mesh_stop/results/asap7/mesh_stop/base/6_final.odb"
-gds = "build/mesh_stop/results/asap7/mesh_stop/base/6_final.gds"
+odb = "build/mesh_stop/results/asap7/mesh_stop/eco/6_final.odb"
+gds = "build/mesh_stop/results/asap7/mesh_stop/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,6 +5,7 @@ MESH_STOP_CONFIG := flow/mesh_stop/config.mk
 MESH_STOP_FILE_LIST ?= rtl/mesh_stop.f
 MESH_STOP_WORK ?= build/mesh_stop
 MESH_STOP_RESULTS := $(MESH_STOP_WORK)/results/asap7/mesh_stop/base
+MESH_STOP_ECO_RESULTS := $(MESH_STOP_WORK)/results/asap7/mesh_stop/eco
 MESH_STOP_STAMPS := $(MESH_STOP_WORK)/stamps
 
 # Four threads for every stage, whatever the machine has
@@ -27,6 +28,9 @@ MESH_STOP_CTS_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/cts_setup.tcl flow/mes
 	constraints/mesh_stop/flow.sdc constraints/mesh_stop/ports.sdc
 MESH_STOP_GRT_INPUTS = $(MESH_STOP_CONFIG)
 MESH_STOP_ROUTE_INPUTS = $(MESH_STOP_CONFIG)
+MESH_STOP_ECO_INPUTS = $(MESH_STOP_CONFIG) flow/eco/vt_swap_eco.tcl flow/eco/apply_eco.tcl \
+	constraints/mesh_stop/flow.sdc \
+	constraints/mesh_stop/ports.sdc
 MESH_STOP_FINAL_INPUTS = $(MESH_STOP_CONFIG)
 
 # The stamp holds the inputs' checksums and is rewritten only when they change
@@ -42,6 +46,7 @@ $(eval $(call MESH_STOP_STAMP,place,PLACE))
 $(eval $(call MESH_STOP_STAMP,cts,CTS))
 $(eval $(call MESH_STOP_STAMP,grt,GRT))
 $(eval $(call MESH_STOP_STAMP,route,ROUTE))
+$(eval $(call MESH_STOP_STAMP,eco,ECO))
 $(eval $(call MESH_STOP_STAMP,final,FINAL))
 
 .PHONY: mesh-stop-always
@@ -81,21 +86,34 @@ $(MESH_STOP_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_1_grt.odb $(MESH_STOP_S
 	$(MESH_STOP_ORFS) NUM_CORES=8 do-5_2_route
 	$(MESH_STOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, extraction, the final report and the GDS
-$(MESH_STOP_RESULTS)/6_final.gds: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/final.sha256
-	$(MESH_STOP_ORFS) do-finish
-	$(MESH_STOP_ORFS) do-gds
+# Timing ECO on the extracted routed stop, in a flow variant of its own: cells
+# on setup paths within 10 ps of failing, and drivers of nets over the slew
+# limit, move to SLVT, which needs no new routing
+$(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/eco.sha256
+	@mkdir -p $(@D)
+	cp $(MESH_STOP_RESULTS)/5_route.odb $(@D)/5_3_routed.odb
+	cp $(MESH_STOP_RESULTS)/5_route.sdc $(@D)/5_3_routed.sdc
+	$(MESH_STOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/vt_swap_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc ECO_SETUP_MARGIN=10
+	$(MESH_STOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_eco.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_apply
+
+# Metal fill, extraction, the final report and the GDS of the repaired stop
+$(MESH_STOP_ECO_RESULTS)/6_final.gds: $(MESH_STOP_ECO_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/final.sha256
+	$(MESH_STOP_ORFS) FLOW_VARIANT=eco do-finish
+	$(MESH_STOP_ORFS) FLOW_VARIANT=eco do-gds
 
 .PHONY: mesh_stop-synth mesh_stop-floorplan mesh_stop-place mesh_stop-ci-place
 mesh_stop-synth: $(MESH_STOP_RESULTS)/1_synth.odb
 mesh_stop-floorplan: $(MESH_STOP_RESULTS)/2_floorplan.odb
 mesh_stop-place: $(MESH_STOP_RESULTS)/3_place.odb
 
-.PHONY: mesh_stop-cts mesh_stop-grt mesh_stop-route mesh_stop-final
+.PHONY: mesh_stop-cts mesh_stop-grt mesh_stop-route mesh_stop-eco mesh_stop-final
 mesh_stop-cts: $(MESH_STOP_RESULTS)/4_cts.odb
 mesh_stop-grt: $(MESH_STOP_RESULTS)/5_1_grt.odb
 mesh_stop-route: $(MESH_STOP_RESULTS)/5_route.odb
-mesh_stop-final: $(MESH_STOP_RESULTS)/6_final.gds
+mesh_stop-eco: $(MESH_STOP_ECO_RESULTS)/5_route.odb
+mesh_stop-final: $(MESH_STOP_ECO_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed stop
 .PHONY: mesh_stop-check-floorplan
