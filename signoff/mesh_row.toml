@@ -11,7 +11,7 @@ gds = "build/mesh_row/results/asap7/mesh_row/base/6_final.gds"
 [[macro]]
 name = "mesh_stop"
 lef = "build/mesh_stop_views/mesh_stop.lef"
-gds = "build/mesh_stop/results/asap7/mesh_stop/base/6_final.gds"
+gds = "build/mesh_stop/results/asap7/mesh_stop/eco/6_final.gds"
 lib = { slow = "build/mesh_stop_views/mesh_stop_slow.lib", typical = "build/mesh_stop_views/mesh_stop_typical.lib", fast = "build/mesh_stop_views/mesh_stop_fast.lib" }
 
 # Scan chains in functional mode: the stops' lockup latches leave 200 ps

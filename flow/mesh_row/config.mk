@@ -78,7 +78,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(ROW_FLOW_DIR)/place_checks.tcl
+
+# The placement improvement step after legalization moves the centre region's
+# cells off the sites (DPL-0314), so it is left out
+export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree: our own trunk and register taps, trees below them only, and
+# repair after the taps are balanced to the stops
+export PRE_CTS_TCL = $(ROW_FLOW_DIR)/clock_trunk.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROW_FLOW_DIR)/cts.tcl
+export ROW_FLOW_SDC = $(ROW_ROOT)/constraints/mesh_row/flow.sdc
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ROW_FLOW_DIR)/layer_rc.tcl
+
+# GDS: the stop's own, merged into the row's
+export ADDITIONAL_GDS = $(STOP_VIEWS)/mesh_stop.gds

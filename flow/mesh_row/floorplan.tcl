@@ -40,18 +40,63 @@ foreach inst $stops {
 set north_edge [expr { $south + $stop_height }]
 set east_edge $x
 
+# Tracks of each stop's own grid
+# A stop is 4,462.5 M3 pitches wide and sits 2.7 um above the die's edge, so
+# most stops' pins lie between the row's tracks, where the router finds no
+# access to the narrow ones. Each stop's own track pattern is added to the
+# row's for every layer on which that stop's origin is off the row's grid.
+set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  if { [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest } { continue }
+  set vertical [expr { [$layer getDirection] eq "VERTICAL" }]
+  set patterns [expr { $vertical ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY] }]
+  if { $patterns != 1 } { continue }
+  lassign [expr { $vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0] }] origin count step
+  set span [expr { $vertical ? $stop_width : $stop_height }]
+  set edge [expr { $vertical ? [$die xMin] : [$die yMin] }]
+  set added {}
+  foreach inst $stops {
+    set start [expr { $vertical ? [lindex [$inst getLocation] 0] : [lindex [$inst getLocation] 1] }]
+    if { ($start - $edge) % $step == 0 || [lsearch $added $start] >= 0 } { continue }
+    if { $vertical } {
+      $grid addGridPatternX [expr { $start + $origin - $edge }] [expr { $span / $step }] $step
+    } else {
+      $grid addGridPatternY [expr { $start + $origin - $edge }] [expr { $span / $step }] $step
+    }
+    lappend added $start
+  }
+  set added_patterns [llength $added]
+  if { $added_patterns } {
+    puts "[$layer getName]: $added_patterns stop track patterns added"
+  }
+}
+
 # Rows only in the channels. Short rows beside the stops stay; the tap
 # script gives them their taps.
 cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 0
+
+# The VSS rails along the stops' north and south edges get no via stacks,
+# because the grid keeps its vias off the stops, and would feed a row of
+# cells from the end channels alone. The two rows on those rails are removed.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] == $north_edge || [$box yMax] == $south } {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Centre region: 40 um of the north channel at the row's centre for the hub,
 # the clock multiplexer and the reset synchronizer, so that the flag, throttle
 # and reset wires reach every stop in half the row. The stretch counter follows
 # the synchronizer by itself, and its copies stay over their own stops.
-set centre [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set half [ord::microns_to_dbu 20]
+# Its edges lie on sites, or the legalizer leaves its cells between them
+set centre [expr { [$core xMin] + (([$die xMin] + [$die xMax]) / 2 - [$core xMin]) / $site_width * $site_width }]
+set half [expr { [ord::microns_to_dbu 20] / $site_width * $site_width }]
 set centre_region [odb::dbRegion_create $block centre]
-odb::dbBox_create $centre_region [expr { $centre - $half }] $north_edge [expr { $centre + $half }] [$die yMax]
+odb::dbBox_create $centre_region [expr { $centre - $half }] [expr { $north_edge + $row_height }] \
+  [expr { $centre + $half }] [$core yMax]
 set centre_group [odb::dbGroup_create $centre_region centre]
 set hub_cells 0
 foreach inst [$block getInsts] {

@@ -64,7 +64,9 @@ set row_length [expr { $stops * $stop_width }]
 foreach channel {north south} {
   set need($channel) [expr { ($area($channel) + $flops($channel) * $scan_growth + $ports($channel) * $buffer_area) * $growth }]
   set rows [expr { int(ceil($need($channel) / ($row_length * $utilization) / $row_height)) }]
-  set size($channel) [expr { $rows * $row_height }]
+
+  # One more row, the one on the stops' edge rail, which takes no cells
+  set size($channel) [expr { ($rows + 1) * $row_height }]
 }
 
 # The end channels run the full height. Their width is kept on a multiple of

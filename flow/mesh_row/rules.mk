@@ -19,8 +19,11 @@ MESH_ROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The stop's latest database: globally placed (as in CI), placed, and later
 # routed
 MESH_ROW_STOP_RESULTS ?= build/mesh_stop/results/asap7/mesh_stop/base
-MESH_ROW_STOP_ODB = $(lastword $(wildcard $(addprefix $(MESH_ROW_STOP_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
-MESH_ROW_STOP_SPEF = $(wildcard $(MESH_ROW_STOP_RESULTS)/6_final.spef)
+MESH_ROW_STOP_FINAL ?= build/mesh_stop/results/asap7/mesh_stop/eco
+MESH_ROW_STOP_ODB = $(lastword $(wildcard $(addprefix $(MESH_ROW_STOP_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb) \
+  $(MESH_ROW_STOP_FINAL)/6_final.odb))
+MESH_ROW_STOP_SPEF = $(wildcard $(MESH_ROW_STOP_FINAL)/6_final.spef)
+MESH_ROW_STOP_GDS = $(wildcard $(MESH_ROW_STOP_FINAL)/6_final.gds)
 
 MESH_ROW_RTL = rtl/mesh_stop.f rtl/mesh_row.f $(shell cat rtl/mesh_stop.f rtl/mesh_row.f 2>/dev/null)
 MESH_ROW_VIEWS = $(addprefix $(MESH_ROW_VIEWS_DIR)/,mesh_stop.lef mesh_stop_slow.lib mesh_stop_typical.lib mesh_stop_fast.lib)
@@ -33,7 +36,7 @@ define mesh_row_stamp
 endef
 
 .PHONY: mesh_row_force mesh_stop-views mesh_row-synth mesh_row-floorplan mesh_row-bumps mesh_row-place \
-  mesh_row-early mesh_row-image
+  mesh_row-early mesh_row-image mesh_row-cts mesh_row-grt mesh_row-route mesh_row-final
 
 # Stop views, one OpenROAD session a corner. The flow reads the slow and fast
 # ones, and sign-off the typical one as well.
@@ -43,7 +46,7 @@ mesh_stop-views: $(MESH_ROW_VIEWS)
 # target never starts the stop's own flow
 $(MESH_ROW_STAMPS)/views.sha: flow/mesh_row/abstract.tcl constraints/mesh_row/mesh_stop_views.sdc mesh_row_force
 	@test -n "$(MESH_ROW_STOP_ODB)" || { echo "no placed mesh_stop database under $(MESH_ROW_STOP_RESULTS)"; exit 1; }
-	$(call mesh_row_stamp,$(MESH_ROW_STOP_ODB) $(MESH_ROW_STOP_SPEF))
+	$(call mesh_row_stamp,$(MESH_ROW_STOP_ODB) $(MESH_ROW_STOP_SPEF) $(MESH_ROW_STOP_GDS))
 
 $(MESH_ROW_VIEWS) &: $(MESH_ROW_STAMPS)/views.sha
 	@mkdir -p $(MESH_ROW_VIEWS_DIR)
@@ -58,13 +61,18 @@ $(MESH_ROW_VIEWS) &: $(MESH_ROW_STAMPS)/views.sha
 	  openroad -no_splash -threads 4 -exit flow/mesh_row/abstract.tcl \
 	    > $(MESH_ROW_VIEWS_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(MESH_ROW_VIEWS_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
+	$(if $(MESH_ROW_STOP_GDS),cp $(MESH_ROW_STOP_GDS) $(MESH_ROW_VIEWS_DIR)/mesh_stop.gds)
 	touch $(MESH_ROW_VIEWS)
+
+$(MESH_ROW_VIEWS_DIR)/mesh_stop.gds: $(MESH_ROW_VIEWS)
+	@test -f $@ || { echo "no routed mesh_stop GDS: the stop's views come from a database before its GDS"; exit 1; }
 
 # Synthesis, with the stop as a black box
 mesh_row-synth: $(MESH_ROW_BUILD)/synth.v
 
-$(MESH_ROW_STAMPS)/synth.sha: $(MESH_ROW_RTL) $(MESH_ROW_VIEWS) constraints/mesh_row/flow.sdc \
-    $(MESH_ROW_CONFIG) flow/mesh_row/synth_report.tcl mesh_row_force
+# Synthesis sees only the stop's ports, so its timing views are no input here
+$(MESH_ROW_STAMPS)/synth.sha: $(MESH_ROW_RTL) $(MESH_ROW_VIEWS_DIR)/mesh_stop.lef constraints/mesh_row/flow.sdc \
+    $(MESH_ROW_CONFIG) flow/mesh_row/synth_report.tcl mesh_row_force | $(MESH_ROW_VIEWS)
 	$(call mesh_row_stamp,)
 
 $(MESH_ROW_BUILD)/synth.v: $(MESH_ROW_STAMPS)/synth.sha
@@ -76,7 +84,7 @@ $(MESH_ROW_BUILD)/synth.v: $(MESH_ROW_STAMPS)/synth.sha
 # Floorplan: outline, stops, rows, pins, taps and the power grid
 mesh_row-floorplan: $(MESH_ROW_BUILD)/floorplan.odb
 
-$(MESH_ROW_STAMPS)/floorplan.sha: $(MESH_ROW_BUILD)/synth.v $(MESH_ROW_VIEWS) $(MESH_ROW_CONFIG) \
+$(MESH_ROW_STAMPS)/floorplan.sha: $(MESH_ROW_BUILD)/synth.v $(MESH_ROW_VIEWS_DIR)/mesh_stop.lef $(MESH_ROW_CONFIG) \
     $(addprefix flow/mesh_row/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl) flow/scan/scan_swap.tcl mesh_row_force
 	$(call mesh_row_stamp,)
 
@@ -106,6 +114,60 @@ $(MESH_ROW_BUILD)/placed.odb: $(MESH_ROW_STAMPS)/place.sha
 	$(MESH_ROW_ORFS) do-place
 	cp $(MESH_ROW_RESULTS)/3_place.odb $@
 
+# Clock trunk, the registers' trees below its taps, and repair against the
+# tree's port delays
+mesh_row-cts: $(MESH_ROW_BUILD)/cts.odb
+
+$(MESH_ROW_STAMPS)/cts.sha: $(MESH_ROW_BUILD)/placed.odb $(MESH_ROW_VIEWS) constraints/mesh_row/flow.sdc \
+    $(MESH_ROW_CONFIG) $(wildcard flow/mesh_row/clock_*.tcl flow/mesh_row/cts*.tcl) flow/scan/scan_reorder.tcl \
+    mesh_row_force
+	$(call mesh_row_stamp,)
+
+$(MESH_ROW_BUILD)/cts.odb: $(MESH_ROW_STAMPS)/cts.sha
+	$(MESH_ROW_ORFS) do-cts
+	cp $(MESH_ROW_RESULTS)/4_cts.odb $@
+
+# Clock arrivals at the stop pins and the register taps against the stops'
+# insertion delay
+.PHONY: mesh_row-clock
+mesh_row-clock: $(MESH_ROW_BUILD)/cts.odb
+	$(MESH_ROW_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(CURDIR)/flow/mesh_row/clock_arrivals.tcl RUN_LOG_NAME_STEM=4_clock_arrivals \
+	  CLOCK_REPORT_ODB=4_cts.odb
+
+# Global route with the flow's repair
+mesh_row-grt: $(MESH_ROW_BUILD)/grt.odb
+
+$(MESH_ROW_STAMPS)/grt.sha: $(MESH_ROW_BUILD)/cts.odb $(MESH_ROW_CONFIG) mesh_row_force
+	$(call mesh_row_stamp,)
+
+$(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
+	$(MESH_ROW_ORFS) do-5_1_grt
+	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
+
+# Detailed routing at a fixed eight threads, and fill cells
+mesh_row-route: $(MESH_ROW_BUILD)/route.odb
+
+$(MESH_ROW_STAMPS)/route.sha: $(MESH_ROW_BUILD)/grt.odb $(MESH_ROW_CONFIG) mesh_row_force
+	$(call mesh_row_stamp,)
+
+$(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
+	$(MESH_ROW_ORFS) NUM_CORES=8 do-5_2_route
+	$(MESH_ROW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(MESH_ROW_RESULTS)/5_route.odb $@
+
+# Metal fill, extraction, the final report and the GDS with the stop's merged in
+mesh_row-final: $(MESH_ROW_BUILD)/final.gds
+
+$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) flow/mesh_row/layer_rc.tcl \
+    $(MESH_ROW_VIEWS_DIR)/mesh_stop.gds mesh_row_force
+	$(call mesh_row_stamp,)
+
+$(MESH_ROW_BUILD)/final.gds: $(MESH_ROW_STAMPS)/final.sha
+	$(MESH_ROW_ORFS) do-finish
+	$(MESH_ROW_ORFS) do-gds
+	cp $(MESH_ROW_RESULTS)/6_final.gds $@
+
 # Picture of the placed row for the run record
 mesh_row-image: $(MESH_ROW_BUILD)/placed.odb flow/mesh_row/row_image.tcl
 	@mkdir -p $(MESH_ROW_BUILD)/image
@@ -115,3 +177,8 @@ mesh_row-image: $(MESH_ROW_BUILD)/placed.odb flow/mesh_row/row_image.tcl
 	  $(MESH_ROW_BUILD)/image/zoom.png
 	convert $(MESH_ROW_BUILD)/image/row.png $(MESH_ROW_BUILD)/image/zoom.png -background white \
 	  -gravity center -append -resize 1200x -colors 32 runs/mesh_row-trial.png
+
+# Floorplan targets of the finished row: abutment, channels and SLVT share
+.PHONY: mesh_row-check-floorplan
+mesh_row-check-floorplan: $(MESH_ROW_BUILD)/final.gds
+	ROW_ODB=$(MESH_ROW_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/check_row_floorplan.tcl

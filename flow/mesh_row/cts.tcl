@@ -1,0 +1,236 @@
+# Row clock after the tree: taps balanced to the stops, then repair
+
+source $::env(ROW_FLOW_DIR)/clock_arrivals.tcl
+
+proc ::report_row_timing {} {
+  report_clock_skew -setup -include_internal_latency
+  report_clock_skew -hold -include_internal_latency
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Lengthen (count > 0) or shorten the chain of delay buffers between a tap
+# buffer and the trunk by count buffers, at the trunk's end
+proc ::clock_chain { tap count } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $tap]
+  lassign [$inst getLocation] x y
+  for { set i 0 } { $i < abs($count) } { incr i } {
+    set head [$inst findITerm A]
+    while { [string match clock_delay_* [[[[$head getNet] getFirstOutput] getInst] getName]] } {
+      set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+    }
+    set trunk [$head getNet]
+    $trunk setDoNotTouch 0
+    if { $count > 0 } {
+      set name clock_delay_${tap}_[incr ::clock_delays($tap)]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_cell] $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      $head disconnect
+      $head connect $net
+      [$delay findITerm A] connect $trunk
+      [$delay findITerm Y] connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+    } elseif { [$head getInst] ne $inst } {
+      set delay [$head getInst]
+      set net [[$delay getFirstOutput] getNet]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          $iterm disconnect
+          $iterm connect $trunk
+        }
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+    }
+    $trunk setDoNotTouch 1
+  }
+}
+
+proc ::clock_chain_length { tap } {
+  set names [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+  return [llength [lsearch -all -regexp $names "^clock_delay_${tap}_\\d+\$"]]
+}
+
+# How far each tap's mean stands from its target in each corner (ps, late
+# positive)
+proc ::clock_offsets { taps } {
+  set offsets [dict create]
+  dict for { corner entries } [clock_balance $taps {slow fast}] {
+    dict for { tap entry } $entries {
+      dict set offsets $tap $corner [expr { [dict get $entry mean] - [dict get $entry target] }]
+    }
+  }
+  return $offsets
+}
+
+proc ::median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr { [llength $values] / 2 }]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set taps [clock_taps]
+report_clock_balance [clock_balance $taps {slow fast}]
+
+# Delay ahead of each register tap
+# Each tap buffer gets a chain of delay buffers from the trunk, sized at the
+# slow corner from the measured arrivals. The first round adds one buffer to
+# every tap that is early, which gives the delay of a buffer in place. The
+# next rounds add or take off buffers until every tap is within half a buffer.
+# The buffers are LVT, like the stop's tree, so that the two scale alike
+# between corners. The tap buffers start at the same middle drive, so that
+# the trim below can move a tap either way.
+set ::clock_delay_cell BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+dict for { tap entry } $taps {
+  [$block findInst $tap] swapMaster [[ord::get_db] findMaster $::clock_delay_cell]
+}
+estimate_parasitics -placement
+set offsets [clock_offsets $taps]
+set steps {slow {} fast {}}
+for { set round 1 } { $round <= 6 } { incr round } {
+  set changes [dict create]
+  dict for { tap offset } $offsets {
+    set early [expr { -[dict get $offset slow] }]
+    if { $round == 1 } {
+      set count [expr { $early > $::clock_balance_limit }]
+    } elseif { [llength [dict get $steps slow]] } {
+      set count [expr { round($early / [median [dict get $steps slow]]) }]
+    } else {
+      set count 0
+    }
+    set count [expr { max($count, -[clock_chain_length $tap]) }]
+    if { $count } {
+      clock_chain $tap $count
+      dict set changes $tap $count
+    }
+  }
+  if { ![dict size $changes] } { break }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set before $offsets
+  set offsets [clock_offsets $taps]
+  dict for { tap count } $changes {
+    foreach corner {slow fast} {
+      set change [expr { ([dict get $offsets $tap $corner] - [dict get $before $tap $corner]) / $count }]
+      if { $change > 0 } {
+        dict lappend steps $corner $change
+      }
+    }
+  }
+}
+set step_slow [expr { [llength [dict get $steps slow]] ? [median [dict get $steps slow]] : 0.0 }]
+set step_fast [expr { [llength [dict get $steps fast]] ? [median [dict get $steps fast]] : 0.0 }]
+
+# Trim each tap by the drive of its buffer, among the buffers of the same
+# threshold voltage no wider than the tree's, and by one delay buffer more or
+# less, to the choice that stands nearest its target in the worse corner. The
+# drive moves a tap by some 10 ps either way at the slow corner, and by other
+# amounts at the fast one, since a weak buffer's delay is mostly wire. A
+# chain changed here changes the trunk net that other taps share, so the
+# parasitics are estimated again at once. A second pass on the drive alone
+# mends what legalizing moved.
+proc ::trim_clock_tap { tap entry sizes } {
+  set inst [[ord::get_db_block] findInst $tap]
+  set trials {}
+  foreach master $sizes {
+    $inst swapMaster $master
+    set offset [dict get [clock_offsets [dict create $tap $entry]] $tap]
+    lappend trials [list $master [dict get $offset slow] [dict get $offset fast]]
+  }
+  return $trials
+}
+
+set tree_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+regsub {^[^_]+_} [$tree_master getName] {} suffix
+set sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if { [string match BUFx*_$suffix [$master getName]] && [$master getWidth] <= [$tree_master getWidth] } {
+      lappend sizes $master
+    }
+  }
+}
+foreach pass {1 2} {
+  dict for { tap entry } $taps {
+    set best_off inf
+    foreach trial [trim_clock_tap $tap $entry $sizes] {
+      lassign $trial master slow fast
+      foreach count [expr { $pass == 1 ? {0 1 -1} : 0 }] {
+        if { ($count < 0 && ![clock_chain_length $tap]) || ($count && !$step_slow) } { continue }
+        set off [expr { max(abs($slow + $count * $step_slow), abs($fast + $count * $step_fast)) }]
+        if { $off < $best_off } {
+          set best [list $master $count]
+          set best_off $off
+        }
+      }
+    }
+    lassign $best master count
+    [$block findInst $tap] swapMaster $master
+    if { $count } {
+      clock_chain $tap $count
+      estimate_parasitics -placement
+    }
+    if { $pass == 2 } {
+      puts [format "  %-24s %2d delay buffers, %-20s %5.1f ps from its target" $tap \
+        [clock_chain_length $tap] [$master getName] $best_off]
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay buffers stay where they are from here on
+foreach inst [$block getInsts] {
+  if { [string match clock_delay_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+set worst [report_clock_balance [clock_balance $taps {slow fast}]]
+if { $worst > $::clock_balance_limit } {
+  utl::warn FLW 940 [format "A register tap stands %.1f ps from its stop's registers." $worst]
+}
+
+# Row chains leaf by leaf, as in the stop
+source $::env(SCAN_SCRIPT_DIR)/scan_reorder.tcl
+scan_reorder -chains 4 -first 8 -input scan_in -output scan_out -lockup DLLx1_ASAP7_75t_R \
+  -report $::env(REPORTS_DIR)/scan_chains.rpt
+
+# Port delays from the tree
+# The constraints are read again now that the registers see the tree, so
+# that each port delay counts from the mean arrival.
+set ::clock_tree_built 1
+source $::env(ROW_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_row_timing
+
+# Setup and hold
+# Every flit input of the row counts its minimum delay of 0 ps from the mean
+# arrival, and the timer shares no clock path with the reference register, so
+# at the fast corner the derates on some 350 ps of tree leave the inputs 20 to
+# 70 ps short, and the scan shift paths add about a thousand more endpoints.
+# In BUFx2 alone that took three times the buffers used here, more than the
+# channels hold, so the kit's hold buffers (HB*xp67, barred with the other
+# weak cells) are freed for this repair. They also outrun the default cap of
+# 20% of the cells in new buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing_helper -max_buffer_percent 50
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_row_timing
+report_clock_balance [clock_balance $taps {slow fast}]
