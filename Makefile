@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: help ci model xcheck bench mutants signoff-stop signoff-row signoff
+.PHONY: help ci model xcheck bench mutants signoff
 
 help:
 	@echo "make ci            landing checks (what CI runs)"
@@ -29,3 +29,7 @@ bench:
 
 mutants:
 	signoff run signoff/mesh_row.toml --only mutants --out build/signoff_mutants/mesh_row
+
+# Every level from its sources to GDS, sign-off and our own checks, outside CI
+signoff:
+	scripts/signoff.sh

@@ -1,7 +1,7 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,299.024 um long and 45.090 um high (run row-2),
+The mesh row (``mesh_row``) is one hard block, 1,299.024 um long and 45.630 um high (run row-3),
 which the chip places once for each of the eight rows of its 8x8 mesh. Each copy lies between the core tiles to
 its north and the last-level cache slices to its south. It contains eight mesh stops and the row's own logic, has
 no macros, and is signed off in ASAP7 at 1.1 GHz. Its ports and the behaviour seen at them are specified in
@@ -14,9 +14,9 @@ The row is placed unflipped, with its north edge toward the core tiles. It uses 
 (signals up to M7, power on M7 to M9), so the chip routes nothing over it.
 
 Supply reaches the row only through VDD and VSS bumps on the package's 50 um grid. The chip must place that
-lattice so that one bump row runs along the row's centre line (32.5 um above its south edge in the planned
-floorplan), with a bump at x = 25 + 50 i um from the row's west edge for i = 0 to 28. VDD is on even i and VSS
-on odd i, 15 VDD and 14 VSS bumps per row. The bumps land on the row's M9 straps. The row's IR maps assume these
+lattice so that one bump row runs along the row's centre line (22.815 um above its south edge in run row-3),
+with a bump at x = 25 + 50 i um from the row's west edge for i = 0 to 25. VDD is on even i and VSS on odd i,
+13 VDD and 13 VSS bumps per row. The bumps land on the row's M9 straps. The row's IR maps assume these
 sites and no other supply path, so they do not hold for any other placement of the lattice.
 
 Pins
@@ -37,7 +37,7 @@ Pins
    * - east
      - ``east_*`` (stop 7's east link) and ``scan_out[11:0]``, each level with its west partner
 
-Stop n lies 6.912 + 160.650 n um to 167.562 + 160.650 n um from the row's west edge (run row-2), and its north, south and local
+Stop n lies 6.912 + 160.650 n um to 167.562 + 160.650 n um from the row's west edge (run row-3), and its north, south and local
 pins fall within that span. The exact pin positions are in the abstract.
 
 .. list-table:: External delays the row is timed with

@@ -305,7 +305,7 @@ Row outline
 
 The row is one stop high plus a plain channel on each side, none wider than 10 um.
 
-.. list-table:: Row outline (run row-2)
+.. list-table:: Row outline (run row-3)
    :header-rows: 1
 
    * - item
@@ -317,14 +317,21 @@ The row is one stop high plus a plain channel on each side, none wider than 10 u
    * - row length
      - 1,299.024 um
    * - height, north channel, stop and south channel
-     - 1.890 + 40.500 + 2.160 (and one spare row) = 45.090 um
+     - 2.160 + 40.500 + 2.430 (and one spare row at each edge) = 45.630 um
    * - longest hub wire, stop 0 or 7 to the centre
      - about 650 um
 
 The outline script sizes each channel from what it holds: the cells' area from the netlist, 0.073 um2 for each
 flop's scan swap, one buffer for each port on that side, 20% more for the tree, repair and taps, and 60% use of
 the rows. North and south round up to whole rows and the ends to 1.728 um, so every channel stays well under the
-10 um that the specification allows.
+10 um that the specification allows. North and south then get one row more, because the row on the rail along
+the stops' edge is removed. That rail is VSS, and the grid can put no via stack on it without landing on the
+stops' pins, so cells in that row would draw their ground current along 1.3 mm of M1 and M2 from the end
+channels.
+
+The stop is 4,462.5 M3 pitches wide, so every other stop's M3 pins fall between the row's M3 tracks, and the
+stops' M5, M7, M4 and M6 grids are off the row's as well. The floorplan adds each stop's own track pattern to the
+row's on every layer where they differ, so that the router reaches every stop pin on a track.
 
 .. list-table:: Placement in the channels
    :header-rows: 1
@@ -469,7 +476,7 @@ Power
 -----
 
 Supply enters only through VDD and VSS bumps on the package's 50 um grid. We need one bump row along the row's
-centre line (y = 22.545 um in the outline of run row-2) at x = 25 + 50 i um from the row's west edge, with VDD on
+centre line (y = 22.815 um in the outline of run row-3) at x = 25 + 50 i um from the row's west edge, with VDD on
 even i and VSS on odd i. Over 1,299 um that is i = 0 to 25, 13 VDD and 13 VSS sites, about 3.2 over each stop.
 Sign-off feeds the grid at those sites alone (``flow/mesh_row/power_sources.toml``, written from the floorplan).
 The end spans, fed by one bump of a rail, are the weak part of this grid, and IR has not been run yet.

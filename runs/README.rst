@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty unless a note says otherwise. Hold is at FF. Overflow and DRC count only from global and detailed
-routing, which no run has reached yet, so they read "not run".
+routing; runs that did not reach them read "not run".
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,16 @@ routing, which no run has reached yet, so they read "not run".
      - not run
      - 4,538 (71%, 8,539 hold buffers)
      - ``mesh_stop-cts.rst``
+   * - stop-4, scan reorder, route and ECO
+     - ``mesh_stop``
+     - GDS and sign-off (OPEN, slew on one net)
+     - +3.6 (sign-off, extracted; -35.1 before the ECO)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (36 of 85 windows)
+     - 4,203 (65.8%)
+     - ``mesh_stop-4.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

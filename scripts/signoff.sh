@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Both levels from the sources to GDS, sign-off on each, then our own checks
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+log=build/signoff_logs
+mkdir -p "$log"
+summary=$log/summary.txt
+: > "$summary"
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  local verdict=FAIL
+  if "$@" > "$log/$name.log" 2>&1; then
+    verdict=PASS
+  fi
+  local last
+  last=$(grep -E "^SIGNOFF |PASS$|FAIL" "$log/$name.log" | tail -n 1)
+  echo "   $verdict in $((SECONDS - start)) s ${last:+($last)}"
+  echo "$name $verdict $((SECONDS - start)) s ${last}" >> "$summary"
+  [ "$verdict" = PASS ]
+}
+
+# The stop to GDS. Without it nothing else can run.
+if ! step stop_build make mesh_stop-final; then
+  tail -n 40 "$log/stop_build.log"
+  exit 1
+fi
+
+# The stop's sign-off beside the row's build, which starts from the stop's views
+step stop_signoff signoff run signoff/mesh_stop.toml &
+stop_signoff=$!
+step stop_floorplan make mesh_stop-check-floorplan STOP_PLACED_ODB=../eco/6_final.odb
+row_built=1
+step row_build make mesh_stop-views mesh_row-final || row_built=0
+wait $stop_signoff
+
+# The stop's own checks, on its final netlist and the sign-off's parasitics
+step stop_scan_shift scripts/scan_shift.sh mesh_stop
+step stop_clocks scripts/clock_report.sh mesh_stop
+
+if [ $row_built = 1 ]; then
+  step row_signoff signoff run signoff/mesh_row.toml
+  step row_floorplan make mesh_row-check-floorplan
+  step row_scan_shift scripts/scan_shift.sh mesh_row
+  step row_clocks scripts/clock_report.sh mesh_row
+  step flat_timing scripts/flat_timing.sh
+  step ir_instances scripts/ir_instances.sh
+else
+  tail -n 40 "$log/row_build.log"
+  for name in row_signoff row_floorplan row_scan_shift row_clocks flat_timing ir_instances; do
+    echo "$name FAIL not run, the row did not build" >> "$summary"
+  done
+fi
+
+echo
+echo "Summary (build/signoff_logs/summary.txt):"
+cat "$summary"
+! grep -q " FAIL" "$summary"
