@@ -373,33 +373,40 @@ Clocking
 --------
 
 The clock multiplexer sits at the clock entry in the middle of the north channel, and its output is the root of
-our own H-tree. The trunk runs along the north channel on M6, splitting into two, four and eight taps of equal
-length, and ends at the eight stop clock pins, each in the middle of its stop's north edge.
+our own H-tree (``flow/mesh_row/clock_trunk.tcl``). The trunk is built of BUFx12 (LVT, like the stop's own tree)
+in the north channel rows. It splits into two, four and eight taps of equal length and ends at the eight stop
+clock pins, each in the middle of its stop's north edge.
 
-.. list-table:: Trunk taps, x from the row's west edge (planned)
+.. list-table:: Trunk taps, x from the row's west edge (run row-3)
    :header-rows: 1
 
    * - level
      - x (um)
-   * - root
-     - 730
+   * - root, next to the multiplexer
+     - 649
    * - two taps
-     - 370, 1,090
+     - 328, 970
    * - four taps
-     - 190, 550, 910, 1,270
+     - 167, 488, 810, 1,131
    * - eight stop pins
-     - 100 + 180 n for stop n
+     - 87 + 160.65 n for stop n
 
-Every path from the root to a stop pin is 360 + 180 + 90 = 630 um of trunk. Inside a stop, the stock tree builder
-serves the stop's registers from its pin. The row's own registers tap the trunk through delays balanced to the
-stops' insertion delay, taken from the stop's timing model. The boundary stages and the reset copy over stop n
-hang from stop n's own tap, so their skew to the stop is small. The hub, the synchronizer and the row-end stages
-tap the trunk at balanced points.
+Every path from the root to a stop pin is seven segments of 80.3 um (562 um) through seven buffers, so the stop
+pins are clocked within 3.2 ps of each other at SS and 2.5 ps at FF (run row-3, placement estimates). Inside a
+stop, the stock tree builder serves the stop's registers from its pin.
+
+The row's own registers hang from 20 taps: over each stop, one for the boundary stages behind their clock gates
+and one for the ungated registers (valid, credit, ``ready``, the reset copy), and at stops 0 and 7 one of each for
+the row-end stages. The tree builder builds only below these taps. Ahead of each tap, a chain of LVT delay
+buffers brings its registers to the arrival at its stop's pin plus the stop's own insertion delay, which is read
+from the stop's timing view (222 ps at SS, 135 ps at FF for the routed stop). The chains are sized at SS from
+the measured arrivals, and each tap's buffer drive is then trimmed against the worse corner. In run row-3 every
+tap's mean lies within 7.8 ps of its target at SS and 7.0 ps at FF.
 
 Neighbouring stops always sit on different taps, and stops 3 and 4 share only the root. With 5% variation on
 both unshared branches, each about 560 ps at SS, two neighbours can differ by about 56 ps for setup at SS and
-36 ps for hold at FF (planned until the trunk is built). The port budgets and the scan lockup latches allow for
-both.
+36 ps for hold at FF. The port budgets and the scan lockup latches allow for both, and our clock report holds
+every abutted link and every path between a stop and the row to those two figures.
 
 Reset
 -----
@@ -774,15 +781,21 @@ leave out, is given in the protocol models document, and each counterexample bec
 
    * - check
      - what it holds
-   * - scan shift
-     - a simulation that shifts a pattern through every chain of each level's final netlist
-   * - four-state reset
-     - a short Icarus simulation in which no control output is unknown after reset (``make xcheck``)
-   * - flat timing
-     - both levels' final netlists and parasitics linked in one timing session
-   * - SLVT share
-     - at most 32% of cells at each level
-   * - IR per stop instance
-     - the stop's map plus the row's drop at its pins, at most 3% per rail
+   * - scan shift (``scripts/scan_shift.sh``)
+     - a simulation that shifts random and walking patterns through every chain of each level's final netlist,
+       with every chain's length and parity traced from the netlist against the stitch report
+   * - four-state reset (``make xcheck``)
+     - a short Icarus simulation in which no control output is unknown after reset
+   * - flat timing (``scripts/flat_timing.sh``)
+     - both levels' final netlists and extracted parasitics linked in one session, func and shift at SS and FF,
+       no negative slack
+   * - clock report (``scripts/clock_report.sh``)
+     - insertion and spread at the registers of every port group, and at most 56 ps (setup, SS) and 36 ps
+       (hold, FF) between the clocks on the two sides of every abutted link and every stop-to-row path
+   * - SLVT share and channels (``scripts/check_row_floorplan.tcl``, ``scripts/check_stop_floorplan.tcl``)
+     - at most 32% of cells at each level, channels of at most 10 um, stops abutted and unflipped
+   * - IR per stop instance (``scripts/ir_instances.sh``)
+     - each stop instance's map at 1.25 times its own power-virus power plus the row's drop at its pins, at
+       most 3% per rail, and the row's own cells likewise
    * - floorplan and scan targets
      - in CI, the placed design against utilization, pin sides, keep-outs, chains and routing layers

@@ -98,6 +98,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set routed 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -107,17 +108,17 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
-        incr above
-      }
-    }
+  if {[$net getWire] ne "NULL"} {
+    incr routed
   }
 }
-verdict [expr {$above == 0}] "layers/shapes" "$above pin, grid or wire shapes above $top_layer"
+verdict [expr {$above == 0}] "layers/shapes" "$above pin or grid shapes above $top_layer"
+
+# This script reads no routed wire. On a routed stop, sign-off's routing check
+# holds signal wires to the top layer.
+if {$routed} {
+  puts "NOTE layers/wires: $routed routed signal nets not read here, see sign-off's routing check"
+}
 
 # Pin sides. East and west pins lie on horizontal layers, north and south pins
 # on vertical ones.

@@ -34,7 +34,7 @@ fi
 # The stop's sign-off beside the row's build, which starts from the stop's views
 step stop_signoff signoff run signoff/mesh_stop.toml &
 stop_signoff=$!
-step stop_floorplan make mesh_stop-check-floorplan STOP_PLACED_ODB=../eco/6_final.odb
+step stop_floorplan make mesh_stop-check-final
 row_built=1
 step row_build make mesh_stop-views mesh_row-final || row_built=0
 wait $stop_signoff

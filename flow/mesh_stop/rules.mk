@@ -121,6 +121,12 @@ mesh_stop-check-floorplan: $(MESH_STOP_RESULTS)/3_place.odb
 	$(MESH_STOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_stop_floorplan.tcl \
 		RUN_LOG_NAME_STEM=3_check_floorplan STOP_PLACED_ODB=3_place.odb
 
+# The same targets on the finished stop
+.PHONY: mesh_stop-check-final
+mesh_stop-check-final: $(MESH_STOP_ECO_RESULTS)/6_final.gds
+	$(MESH_STOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_stop_floorplan.tcl \
+		RUN_LOG_NAME_STEM=6_check_floorplan STOP_PLACED_ODB=../eco/6_final.odb
+
 # CI: through global placement, then each mode's constraints against the
 # placed netlist, the supplies, and the floorplan and scan targets
 mesh_stop-ci-place: $(MESH_STOP_RESULTS)/3_3_place_gp.odb

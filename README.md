@@ -14,11 +14,11 @@ The picture is one stop after detailed placement (run stop-3): scan flops in ora
 and the allocator and crossbar logic in grey fills the middle. The row is eight of these in a line, with its own
 logic in channels of 1.9 to 6.9 um around them (`runs/mesh_row-trial.png`).
 
-**Status: not signed off.** Both levels are synthesized, scanned and placed at full size at 909 ps, and the stop
-has a clock tree and a global route. Detailed routing, the row's own clock tree, GDS and the whole sign-off run
-come next; until then every check that needs them stands in
-`signoff/pending`. CI runs the function checks (design, bench, coverage and mutants) on both levels, the stop's
-flow through placement and the early sign-off of both levels.
+**Status: not signed off.** The stop is routed, repaired by an ECO and through its whole sign-off run (run
+stop-4): 23 checks pass and the slew check stays open on one net. The row has its own clock trunk and is being
+taken to GDS on the stop's routed views; its sign-off run has not been made yet. Every open item stands in
+`signoff/pending` with its figure. CI runs the function checks (design, bench, coverage and mutants) on both
+levels, the stop's flow through placement and the early sign-off of both levels.
 
 ## Targets and results
 
@@ -26,20 +26,22 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop placed (SS, ideal clock) | 909 ps, aim at placement no worse than -45 ps | WNS -28.2 ps, TNS -263 ps | stop-3 |
-| mesh clock, row placed (SS, ideal clock) | as above | WNS -44.1 ps (one scan output), flag +127 ps, throttle +190 ps | row-2 |
+| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup +3.6 ps, hold +3.7 ps (FF) | stop-4 |
+| stop sign-off | SIGNOFF PASS | OPEN: slew 0.344 ns on one 77-load net (limit 0.32 ns) | stop-4 |
+| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-4 |
+| stop static IR at power-virus power | 1.0% (stop's share) | 0.56% (3.9 mV) | stop-4 |
+| static IR at 1.25 x power-virus power | at most 3% per rail | every stop instance within 2.07% on the placed row; the row's own cells not yet | `scripts/ir_instances.sh` on stop-4 and the placed row |
+| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.2 ps (SS), taps within 7.8 ps of target | row-3 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 0%, row 0.9% | stop-3, row-2 |
-| stop outline | about 4:1 at 54% | 160.650 x 40.500 um, 54.01% | stop-3 |
-| row channels | at most 10 um | 1.9 (north), 2.2 (south), 6.9 (ends) um | row-2 |
-| row die | one stop high plus channels | 1,299.024 x 45.090 um | row-2 |
-| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 19,949 placed | stop-3 |
-| row's own cells | 13,000 planned | 10,992 at synthesis, 19,052 placed | row-2 |
-| static IR at 1.25 x power-virus power | at most 3% per rail | not run | |
-| stop at global route (tree built, repaired) | setup and hold met, no overflow | setup WNS -4.5 ps, hold +9.8 ps (FF), overflow 0, 8,539 hold buffers | stop-cts |
-| detailed routing, DRC, LVS, row clock tree | sign-off | not run | |
+| SLVT share | at most 32% of cells | stop 2.7% after the ECO, row 0.9% placed | stop-4, row-3 |
+| stop outline | about 4:1 at 54% | 160.650 x 40.500 um, 54.01% at the floorplan, 65.8% routed | stop-4 |
+| row channels | at most 10 um | 2.16 (north), 2.43 (south), 6.91 (ends) um | row-3 |
+| row die | one stop high plus channels | 1,299.024 x 45.630 um | row-3 |
+| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,567 routed | stop-4 |
+| row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
+| row routing, DRC, LVS, sign-off | sign-off | not run yet | |
 
 ## Using the repository
 
@@ -57,9 +59,17 @@ Other targets:
 |---|---|
 | `make model` | model-checks the link protocol and the stop pipeline with rumur (outside CI, about 7 minutes) |
 | `make bench` | the testbench's runs on the row |
-| `make mesh_stop-synth`, `-floorplan`, `-place` | the stop's flow stages |
-| `make mesh_stop-views` | the stop's abstract and timing views for the row |
-| `make mesh_row-synth`, `-floorplan`, `-place` | the row's flow stages |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and our own checks (hours) |
+| `make mesh_stop-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | the stop's flow stages |
+| `make mesh_stop-views` | the stop's abstract and timing views for the row, one OpenROAD session a corner |
+| `make mesh_row-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final` | the row's flow stages |
+| `make mesh_row-clock` | arrivals at the stop pins and the row's register taps |
+
+Our own checks, beside sign-off: `scripts/scan_shift.sh` (scan shift simulation through every chain),
+`scripts/flat_timing.sh` (the row timed flat with both levels' parasitics), `scripts/clock_report.sh` (clock
+skew and insertion at port registers), `scripts/ir_instances.sh` (IR of every stop instance at 1.25 times its
+power-virus power with the row's drop added), `scripts/check_row_floorplan.tcl` and `make xcheck`. Each takes
+`--faults` or has a fault test that it must fail.
 
 Results go to `build/`, which is best made a link to a folder outside the checkout.
 
