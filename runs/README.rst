@@ -78,6 +78,16 @@ routing; runs that did not reach them read "not run".
      - 0 (36 of 85 windows)
      - 4,203 (65.8%)
      - ``mesh_stop-4.rst``
+   * - row-3, own clock trunk on stop-4's views
+     - ``mesh_row``
+     - clock tree; global routing stopped in pin access (stop pins off the row's tracks)
+     - -6.1 (placement estimate)
+     - not run
+     - +3.9 (FF, estimate)
+     - not run
+     - not run
+     - not run
+     - ``mesh_row-3.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

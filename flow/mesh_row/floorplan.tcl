@@ -40,36 +40,61 @@ foreach inst $stops {
 set north_edge [expr { $south + $stop_height }]
 set east_edge $x
 
-# Tracks of each stop's own grid
+# Tracks for stop pins off the row's grid
 # A stop is 4,462.5 M3 pitches wide and sits 2.7 um above the die's edge, so
-# most stops' pins lie between the row's tracks, where the router finds no
-# access to the narrow ones. Each stop's own track pattern is added to the
-# row's for every layer on which that stop's origin is off the row's grid.
-set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-foreach grid [$block getTrackGrids] {
-  set layer [$grid getTechLayer]
-  if { [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest } { continue }
-  set vertical [expr { [$layer getDirection] eq "VERTICAL" }]
-  set patterns [expr { $vertical ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY] }]
-  if { $patterns != 1 } { continue }
-  lassign [expr { $vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0] }] origin count step
-  set span [expr { $vertical ? $stop_width : $stop_height }]
-  set edge [expr { $vertical ? [$die xMin] : [$die yMin] }]
-  set added {}
-  foreach inst $stops {
-    set start [expr { $vertical ? [lindex [$inst getLocation] 0] : [lindex [$inst getLocation] 1] }]
-    if { ($start - $edge) % $step == 0 || [lsearch $added $start] >= 0 } { continue }
-    if { $vertical } {
-      $grid addGridPatternX [expr { $start + $origin - $edge }] [expr { $span / $step }] $step
-    } else {
-      $grid addGridPatternY [expr { $start + $origin - $edge }] [expr { $span / $step }] $step
+# many stop pins lie between the row's tracks. The router reaches most of them
+# off the tracks, but not the odd stops' clock pins, whose trunk wire has twice
+# the spacing, nor some M4 pins at the row's ends. Every stop clock pin off the
+# grid and every horizontal pin at the row's ends off the grid get a track of
+# their own at their centre. Tracks for all off-grid pins would cross the
+# channels under every cell and multiply the router's pin access patterns, and
+# a whole second pattern makes the global router take the average spacing of
+# all tracks as the layer's pitch.
+set pin_tracks {}
+foreach inst $stops {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } { continue }
+    set abutted [expr { [llength [$net getBTerms]] == 0 }]
+    foreach other [$net getITerms] {
+      if { ![[[$other getInst] getMaster] isBlock] } { set abutted 0 }
     }
-    lappend added $start
+    if { $abutted } { continue }
+    set clock [expr { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk" }]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } { continue }
+        if { !$clock && [$layer getDirection] eq "VERTICAL" } { continue }
+        set grid [$block findTrackGrid $layer]
+        lassign [$inst getLocation] x0 y0
+        if { [$layer getDirection] eq "VERTICAL" } {
+          lassign [$grid getGridPatternX 0] origin count step
+          set at [expr { $x0 + ([$box xMin] + [$box xMax]) / 2 }]
+        } else {
+          lassign [$grid getGridPatternY 0] origin count step
+          set at [expr { $y0 + ([$box yMin] + [$box yMax]) / 2 }]
+        }
+        if { ($at - $origin) % $step } {
+          dict set pin_tracks [list [$layer getName] $at] [list $grid [$layer getDirection] $step]
+        }
+      }
+    }
   }
-  set added_patterns [llength $added]
-  if { $added_patterns } {
-    puts "[$layer getName]: $added_patterns stop track patterns added"
+}
+dict for { key entry } $pin_tracks {
+  lassign $key layer_name at
+  lassign $entry grid direction step
+  if { $direction eq "VERTICAL" } {
+    $grid addGridPatternX $at 1 $step
+  } else {
+    $grid addGridPatternY $at 1 $step
+  }
+  dict incr added $layer_name
+}
+if { [info exists added] } {
+  dict for { layer_name tracks } $added {
+    puts "$layer_name: $tracks tracks added for stop pins"
   }
 }
 
