@@ -15,10 +15,13 @@ and the allocator and crossbar logic in grey fills the middle. The row is eight 
 logic in channels of 1.9 to 6.9 um around them (`runs/mesh_row-trial.png`).
 
 **Status: not signed off.** The stop is routed, repaired by an ECO and through its whole sign-off run (run
-stop-4): 23 checks pass and the slew check stays open on one net. The row has its own clock trunk and is being
-taken to GDS on the stop's routed views; its sign-off run has not been made yet. Every open item stands in
-`signoff/pending` with its figure. CI runs the function checks (design, bench, coverage and mutants) on both
-levels, the stop's flow through placement and the early sign-off of both levels.
+stop-4): 23 checks pass and the slew check stays open on one net. The row has its own clock trunk, balanced to
+the routed stop's views, and reaches its clock tree (run row-3). Its global routing stops in pin access, because
+the stop's outline (160.650 um wide, placed 2.7 um up) leaves stop pins between the row's tracks, so the row has
+no routed database, GDS or sign-off run yet; the fix is a stop width of a whole number of 1.728 um steps with
+tracks that meet the row's. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen
+yet. CI runs the function checks (design, bench, coverage and mutants) on both levels, the stop's flow through
+placement and the early sign-off of both levels.
 
 ## Targets and results
 
@@ -30,8 +33,8 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | stop sign-off | SIGNOFF PASS | OPEN: slew 0.344 ns on one 77-load net (limit 0.32 ns) | stop-4 |
 | stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-4 |
 | stop static IR at power-virus power | 1.0% (stop's share) | 0.56% (3.9 mV) | stop-4 |
-| static IR at 1.25 x power-virus power | at most 3% per rail | every stop instance within 2.07% on the placed row; the row's own cells not yet | `scripts/ir_instances.sh` on stop-4 and the placed row |
-| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.2 ps (SS), taps within 7.8 ps of target | row-3 |
+| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 1.98% (stop0 VSS), row's own cells 1.96%, on the placed row | `scripts/ir_instances.sh` on stop-4 and row-3 placed |
+| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.2 ps (SS), taps within 7 ps of target | row-3 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
@@ -41,7 +44,7 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | row die | one stop high plus channels | 1,299.024 x 45.630 um | row-3 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,567 routed | stop-4 |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
-| row routing, DRC, LVS, sign-off | sign-off | not run yet | |
+| row routing, DRC, LVS, sign-off | sign-off | not run: global routing stops in pin access | row-3 |
 
 ## Using the repository
 
