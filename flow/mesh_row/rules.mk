@@ -168,7 +168,8 @@ $(MESH_ROW_BUILD)/final.gds: $(MESH_ROW_STAMPS)/final.sha
 	$(MESH_ROW_ORFS) do-gds
 	cp $(MESH_ROW_RESULTS)/6_final.gds $@
 
-# Picture of the placed row for the run record
+# Picture of the placed row for the run records
+MESH_ROW_PICTURE ?= runs/mesh_row-placed.png
 mesh_row-image: $(MESH_ROW_BUILD)/placed.odb flow/mesh_row/row_image.tcl
 	@mkdir -p $(MESH_ROW_BUILD)/image
 	ROW_ODB=$< IMAGE_DIR=$(MESH_ROW_BUILD)/image QT_QPA_PLATFORM=offscreen \
@@ -176,7 +177,7 @@ mesh_row-image: $(MESH_ROW_BUILD)/placed.odb flow/mesh_row/row_image.tcl
 	convert $(MESH_ROW_BUILD)/image/west.png $(MESH_ROW_BUILD)/image/centre.png +append \
 	  $(MESH_ROW_BUILD)/image/zoom.png
 	convert $(MESH_ROW_BUILD)/image/row.png $(MESH_ROW_BUILD)/image/zoom.png -background white \
-	  -gravity center -append -resize 1200x -colors 32 runs/mesh_row-trial.png
+	  -gravity center -append -resize 1200x -colors 32 $(MESH_ROW_PICTURE)
 
 # Floorplan targets of the finished row: abutment, channels and SLVT share
 .PHONY: mesh_row-check-floorplan

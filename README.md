@@ -12,7 +12,7 @@ under a power-virus load.
 
 The picture is one stop after detailed placement (run stop-3): scan flops in orange sit by the ports they serve,
 and the allocator and crossbar logic in grey fills the middle. The row is eight of these in a line, with its own
-logic in channels of 1.9 to 6.9 um around them (`runs/mesh_row-trial.png`).
+logic in channels of 2.2 to 6.9 um around them (`runs/mesh_row-placed.png`, run row-3: the whole row, then its west end and centre).
 
 **Status: not signed off.** The stop is routed, repaired by an ECO and through its whole sign-off run (run
 stop-4): 23 checks pass and the slew check stays open on one net. The row has its own clock trunk, balanced to
