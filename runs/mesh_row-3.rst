@@ -80,9 +80,13 @@ own (3,448 on M3, 306 on M4). Pin access then slowed down badly: the instances c
 in 35 minutes, where the first attempt had 156 in 7 minutes, because the single tracks differ under every cell
 beside them. The vertical tracks cross the channels under every cell there. The run was stopped.
 
-The fourth attempt keeps single tracks only where they are needed: the odd stops' clock pins, whose trunk wire
-has double spacing, and the off-grid M4 pins at the row's two ends (306), which run over the stops and the end
-channels only.
+The fourth attempt kept single tracks only under the odd stops' clock pins, whose trunk wire has double
+spacing, and under the off-grid M4 pins at the row's two ends (306), which run over the stops and the end
+channels only. Pin access took its usual 7 minutes and reached those pins, and stopped on the odd stops'
+``local_discards[0]``. The fifth gave a track to every off-grid clock or control pin as well (172 on M3), and
+then stopped on ``stop7/local_in_flit[0]``, a flit pin. Which off-grid pins the router can reach depends on what
+lies beside them in the channel (the supply via stacks under the M7 straps among others), so no choice of pins
+short of all of them is safe, and all of them is too slow.
 
 What is open
 ------------

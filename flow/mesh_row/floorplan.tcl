@@ -42,14 +42,14 @@ set east_edge $x
 
 # Tracks for stop pins off the row's grid
 # A stop is 4,462.5 M3 pitches wide and sits 2.7 um above the die's edge, so
-# many stop pins lie between the row's tracks. The router reaches most of them
-# off the tracks, but not the odd stops' clock pins, whose trunk wire has twice
-# the spacing, nor some M4 pins at the row's ends. Every stop clock pin off the
-# grid and every horizontal pin at the row's ends off the grid get a track of
-# their own at their centre. Tracks for all off-grid pins would cross the
-# channels under every cell and multiply the router's pin access patterns, and
-# a whole second pattern makes the global router take the average spacing of
-# all tracks as the layer's pitch.
+# many stop pins lie between the row's tracks. The router reaches most of
+# them off the tracks, but not the odd stops' clk and local_discards[0],
+# beside the channels' supply via stacks, nor some M4 pins at the row's ends.
+# Every clock or control pin off the grid, and every horizontal one at the
+# ends, gets a track of its own at its centre. A track under every flit pin too would cross the channels
+# under every cell and multiply the router's pin access patterns, and a whole
+# second pattern makes the global router take the average spacing of all
+# tracks as the layer's pitch.
 set pin_tracks {}
 foreach inst $stops {
   foreach iterm [$inst getITerms] {
@@ -60,12 +60,12 @@ foreach inst $stops {
       if { ![[[$other getInst] getMaster] isBlock] } { set abutted 0 }
     }
     if { $abutted } { continue }
-    set clock [expr { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk" }]
+    set flit [string match *_flit* [[$iterm getMTerm] getName]]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [$box getTechLayer]
         if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } { continue }
-        if { !$clock && [$layer getDirection] eq "VERTICAL" } { continue }
+        if { $flit && [$layer getDirection] eq "VERTICAL" } { continue }
         set grid [$block findTrackGrid $layer]
         lassign [$inst getLocation] x0 y0
         if { [$layer getDirection] eq "VERTICAL" } {
