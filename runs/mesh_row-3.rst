@@ -88,12 +88,46 @@ then stopped on ``stop7/local_in_flit[0]``, a flit pin. Which off-grid pins the 
 lies beside them in the channel (the supply via stacks under the M7 straps among others), so no choice of pins
 short of all of them is safe, and all of them is too slow.
 
+Trial: the stop on the row's tracks
+-----------------------------------
+
+At the end of the session the stop was placed again in a build folder of its own, with two settings given on
+the command line and not committed: its width rounded to a whole number of 1.728 um steps (160.704 um, 53.99% at
+the floorplan) and its M4 and M6 tracks offset by 0 and 4 nm, so that they meet the row's where the row places
+the stop, 2.7 um up. The row was then built on that stop's views after its clock tree, with no track added.
+
+Pin access then passed in 257 s, with no pin left without access, so the alignment is the fix for it. Global
+routing did not converge. After 30 extra iterations some 20,000 tiles still overflowed, most of them over the
+stops, where only M7 is free, and along the channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - horizontal, overflowed tiles
+     - vertical, overflowed tiles
+   * - north channel
+     - 956
+     - 7
+   * - over the stops
+     - 8,095
+     - 9,705
+   * - south channel
+     - 949
+     - 288
+
+The nets on the overflowed tiles are mostly the link flits between the stops' pins, the boundary stages and the
+row's pins, and the clock nets of the register taps. The channels were sized for the cells they hold, at 60% use
+of their rows, and a 2.2 um channel has about 150 horizontal tracks on M2, M4 and M6 for every net that runs
+along it. Global placement already reported 88% of its tiles over capacity on the placed row of this run.
+
 What is open
 ------------
 
-The cause is the stop's outline. Its pins lie on the stop's own tracks, which line up with the row's only if the
-stop's width is a multiple of 1.728 um (whole sites and whole pitches on M3, M5 and M7) and its origin in the row
-sits on the M4 and M6 grids. At 160.650 um it is neither. The fix is in the stop's floorplan: a width of 160.704
-um (93 times 1.728), and the stop's horizontal tracks offset so that they meet the row's at the height where the
-row places it. That needs a new stop run from its floorplan, and then this one. Until then the row has no global
-route, no detailed route, no GDS and no sign-off run, and the row's figures above rest on placement estimates.
+Two things stand between the row and a routed database. First, the stop's outline must put its pins on the row's
+tracks: a width of a whole number of 1.728 um steps and horizontal tracks that meet the row's at the height where
+it is placed. The trial shows that this is enough for pin access. Second, the north and south channels must be
+sized for their wiring as well as their cells, within the 10 um that the specification allows, and the boundary
+stages placed under the pins they serve. Both need a new stop run from its floorplan and then this one. Until
+then the row has no global route, no detailed route, no GDS and no sign-off run, and the row's figures above
+rest on placement estimates.

@@ -17,9 +17,10 @@ logic in channels of 2.2 to 6.9 um around them (`runs/mesh_row-placed.png`, run 
 **Status: not signed off.** The stop is routed, repaired by an ECO and through its whole sign-off run (run
 stop-4): 23 checks pass and the slew check stays open on one net. The row has its own clock trunk, balanced to
 the routed stop's views, and reaches its clock tree (run row-3). Its global routing stops in pin access, because
-the stop's outline (160.650 um wide, placed 2.7 um up) leaves stop pins between the row's tracks, so the row has
-no routed database, GDS or sign-off run yet; the fix is a stop width of a whole number of 1.728 um steps with
-tracks that meet the row's. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen
+the stop's outline (160.650 um wide, placed 2.7 um up) leaves stop pins between the row's tracks, and a trial
+with the stop on the row's tracks passed pin access but overflowed in global routing, because the 2.2 um
+channels are too thin for the wiring of the boundary stages. So the row has no routed database, GDS or sign-off
+run yet. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen
 yet. CI runs the function checks (design, bench, coverage and mutants) on both levels, the stop's flow through
 placement and the early sign-off of both levels.
 
