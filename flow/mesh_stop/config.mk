@@ -70,4 +70,8 @@ export POST_CTS_TCL = $(STOP_FLOW_DIR)/cts.tcl
 export STOP_FLOW_SDC = $(STOP_ROOT)/constraints/mesh_stop/flow.sdc
 
 # Repair. The hold margin covers the few ps that flat timing in the row adds.
+# Slews are repaired to 15% under the limit, because the routed wires of the
+# crossbar's select nets come out longer than the estimates (0.344 ns against
+# 0.32 ns on one 77-load net in run stop-4).
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 15

@@ -35,7 +35,6 @@ foreach lib [$db getLibs] {
     set site $found
   }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [stop_area $tap]
@@ -45,6 +44,11 @@ set tap_area [stop_area $tap]
 proc stop_tap_count {width rows} {
   return [expr {int($rows * (2 + floor($width / 25.0) / 2))}]
 }
+
+# The width is a whole number of 1.728 um columns, the least common multiple of
+# the site and the M3, M5 and M7 pitches. Abutted stops then keep their pins on
+# the row's vertical tracks, which a width of whole sites alone does not.
+set column 1.728
 
 # Height from the area at the target utilization and aspect ratio, in an even
 # number of rows so that both edges carry a VSS rail. The taps depend on the
@@ -57,7 +61,7 @@ for {set round 0} {$round < 4} {incr round} {
   set rows [expr {2 * max(1, round($height / $row_height / 2))}]
   set height [expr {$rows * $row_height}]
   set width [expr {$area / $utilization / $height}]
-  set width [expr {round($width / $site_width) * $site_width}]
+  set width [expr {round($width / $column) * $column}]
   set taps [stop_tap_count $width $rows]
   set area [expr {$cell_area + $scan_growth + $taps * $tap_area}]
 }
