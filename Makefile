@@ -11,9 +11,11 @@ help:
 	@echo "make xcheck        four-state reset check in Icarus"
 	@echo "make mesh_stop-place, mesh_row-place, ...   flow stages per level"
 	@echo "make signoff       every level from a clean checkout to GDS and sign-off"
+	@echo "make handoff       hand-off views of the routed row into build/handoff"
 
 include flow/mesh_stop/rules.mk
 include flow/mesh_row/rules.mk
+include flow/mesh_row/handoff.mk
 
 ci:
 	scripts/ci.sh

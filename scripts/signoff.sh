@@ -50,9 +50,10 @@ if [ $row_built = 1 ]; then
   step row_clocks scripts/clock_report.sh mesh_row
   step flat_timing scripts/flat_timing.sh
   step ir_instances scripts/ir_instances.sh
+  step handoff make handoff
 else
   tail -n 40 "$log/row_build.log"
-  for name in row_signoff row_floorplan row_scan_shift row_clocks flat_timing ir_instances; do
+  for name in row_signoff row_floorplan row_scan_shift row_clocks flat_timing ir_instances handoff; do
     echo "$name FAIL not run, the row did not build" >> "$summary"
   done
 fi
