@@ -1,7 +1,7 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,299.024 um long and 45.630 um high (run row-3),
+The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run row-4),
 which the chip places once for each of the eight rows of its 8x8 mesh. Each copy lies between the core tiles to
 its north and the last-level cache slices to its south. It contains eight mesh stops and the row's own logic, has
 no macros, and is signed off in ASAP7 at 1.1 GHz. Its ports and the behaviour seen at them are specified in
@@ -14,7 +14,7 @@ The row is placed unflipped, with its north edge toward the core tiles. It uses 
 (signals up to M7, power on M7 to M9), so the chip routes nothing over it.
 
 Supply reaches the row only through VDD and VSS bumps on the package's 50 um grid. The chip must place that
-lattice so that one bump row runs along the row's centre line (22.815 um above its south edge in run row-3),
+lattice so that one bump row runs along the row's centre line (28.890 um above its south edge in run row-4),
 with a bump at x = 25 + 50 i um from the row's west edge for i = 0 to 25. VDD is on even i and VSS on odd i,
 13 VDD and 13 VSS bumps per row. The bumps land on the row's M9 straps. The row's IR maps assume these
 sites and no other supply path, so they do not hold for any other placement of the lattice.
@@ -37,8 +37,8 @@ Pins
    * - east
      - ``east_*`` (stop 7's east link) and ``scan_out[11:0]``, each level with its west partner
 
-Stop n lies 6.912 + 160.650 n um to 167.562 + 160.650 n um from the row's west edge (run row-3), and its north, south and local
-pins fall within that span. The exact pin positions are in the abstract.
+Stop n lies 5.184 + 160.704 n um to 165.888 + 160.704 n um from the row's west edge and 8.640 um to 49.140 um
+from its south edge (run row-4), and its north, south and local pins fall within that span. The exact pin positions are in the abstract.
 
 .. list-table:: External delays the row is timed with
    :header-rows: 1
@@ -128,10 +128,12 @@ Row ends and mesh edges
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final routed row under ``build/handoff/``. The list below is
-planned and holds until the first build.
+``make handoff`` builds the hand-off views from the final routed row under ``build/handoff/``, with a
+manifest of sizes, hashes and the commit they come from. It refuses to run when an input is missing, when the
+stop's timing views do not come from the stop's final database, or when the IR maps are older than either
+final database.
 
-.. list-table:: Hand-off views (planned)
+.. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
@@ -142,22 +144,27 @@ planned and holds until the first build.
      - the whole row, the eight stops included
    * - abstract
      - ``mesh_row.lef``
-     - outline, pins and obstructions, with the M9 supply straps as pins
+     - outline, pins and obstructions, with the M9 supply straps as the only supply pins
    * - timing models
      - ``mesh_row_ss.lib``, ``mesh_row_ff.lib``
-     - the row in ``func`` at SS (0.63 V, 100 C) and at FF, one corner each
+     - the row in ``func`` at SS (0.63 V, 100 C) and at FF, each written in a session of its own, without the
+       port drive, which the chip sets
    * - netlist
      - ``mesh_row.v``
      - the final netlist with scan stitched, ``mesh_stop`` included
    * - parasitics
      - ``mesh_row.spef``, ``mesh_stop.spef``
-     - the row's own nets, and the stop's nets for each instance
+     - the row's own nets, and the stop's nets, the same for each instance
    * - constraints
      - ``mesh_row_func.sdc``, ``mesh_row_shift.sdc``
      - the row's clocks, port delays and case analysis in each mode
    * - IR maps
-     - ``ir/stop0.csv`` to ``ir/stop7.csv``, ``ir/summary.csv``
+     - ``ir/stop0.csv`` to ``ir/stop7.csv``, ``ir/summary.csv``, ``ir/report.txt``
      - the drop at every point of each stop instance, and each instance's worst figure per rail
+
+The constraints are the ones the row is signed off with. Their port delays count from the mean clock arrival at
+the row's registers, which they take from ``at_mean_arrival`` in the sign-off tool's SDC library, so they
+need that library (or the arrival written in as a number) to be read elsewhere.
 
 IR maps per stop instance
 -------------------------

@@ -222,7 +222,7 @@ The crossbar and banks are bound by wiring, so the stop starts at 54% utilizatio
 flops are swapped in and the taps placed, because the scan swap adds about 0.073 um2 for every flop. With that
 cell area A, a 4:1 outline is the square root of A / (0.54 x 4) high and four times that wide.
 
-.. list-table:: Stop outline at E = 5 (run stop-3)
+.. list-table:: Stop outline at E = 5 (run stop-5)
    :header-rows: 1
 
    * - item
@@ -239,14 +239,16 @@ cell area A, a 4:1 outline is the square root of A / (0.54 x 4) high and four ti
      - 6,420 um2
    * - height, sqrt(A / (0.54 x 4))
      - 40.0 um, rounded to 148 rows of 0.27 um
-   * - width, four times the height
-     - 160.650 um
+   * - width, four times the height in whole 1.728 um columns
+     - 160.704 um (93 columns)
    * - die
-     - 160.650 x 40.500 um, one empty row above and below the core
+     - 160.704 x 40.500 um, one empty row above and below the core
 
 The die keeps one empty row above and below the core, because pdngen cannot put a via on a rail that lies on the
 die edge. Sized on the area before the scan swap, the same stop would place at 59%. The outline is recomputed from the
-synthesized area, so it follows the measured size.
+synthesized area, so it follows the measured size. The width is rounded to 1.728 um, the least common multiple
+of the site (0.054 um) and the M3, M5 and M7 pitches, so that the abutted stops keep their pins on the row's
+tracks (see Row outline).
 
 Stop pins
 ~~~~~~~~~
@@ -305,33 +307,38 @@ Row outline
 
 The row is one stop high plus a plain channel on each side, none wider than 10 um.
 
-.. list-table:: Row outline (run row-3)
+.. list-table:: Row outline (run row-4)
    :header-rows: 1
 
    * - item
      - value
-   * - eight stops, 8 x 160.650 um
-     - 1,285.200 um
-   * - end channels, 2 x 6.912 um
-     - 13.824 um
+   * - eight stops, 8 x 160.704 um
+     - 1,285.632 um
+   * - end channels, 2 x 5.184 um
+     - 10.368 um
    * - row length
-     - 1,299.024 um
-   * - height, north channel, stop and south channel
-     - 2.160 + 40.500 + 2.430 (and one spare row at each edge) = 45.630 um
+     - 1,296.000 um
+   * - height, north channel, stop and south channel, each from the die's edge
+     - 8.640 + 40.500 + 8.640 = 57.780 um
    * - longest hub wire, stop 0 or 7 to the centre
      - about 650 um
 
-The outline script sizes each channel from what it holds: the cells' area from the netlist, 0.073 um2 for each
-flop's scan swap, one buffer for each port on that side, 20% more for the tree, repair and taps, and 60% use of
-the rows. North and south round up to whole rows and the ends to 1.728 um, so every channel stays well under the
-10 um that the specification allows. North and south then get one row more, because the row on the rail along
-the stops' edge is removed. That rail is VSS, and the grid can put no via stack on it without landing on the
-stops' pins, so cells in that row would draw their ground current along 1.3 mm of M1 and M2 from the end
-channels.
+The stop sits 8.64 um above the die's south edge. That is the least height that is a whole number of rows
+(0.27 um) and of the M4 and M6 pitches (0.048 and 0.064 um), which carry the stop's east and west pins, so the
+stop's horizontal tracks continue the row's. Its x is a whole number of 1.728 um columns, like its width, so the
+vertical tracks line up as well, and every stop pin lies on a row track. The floorplan script stops with an error
+if one does not. In run row-3 the stop (160.650 um wide, 2.7 um up) had pins between the row's tracks, and the
+router found no access point for them.
 
-The stop is 4,462.5 M3 pitches wide, so every other stop's M3 pins fall between the row's M3 tracks, and the
-stops' M5, M7, M4 and M6 grids are off the row's as well. The floorplan adds each stop's own track pattern to the
-row's on every layer where they differ, so that the router reaches every stop pin on a track.
+The north and south channels are each one such step, 8.64 um from the die's edge. Their cells need far less. The
+outline script sizes each channel from the cells' area in the netlist, 0.073 um2 for each flop's scan swap, one
+buffer for each port on that side and 20% more for the tree, repair and taps, which at 60% use of the rows comes
+to about 2.2 um. At that size (a trial after run row-3) the placer spread the stages along the row, away from
+the pins they join, and global routing overflowed in about 20,000 tiles, because all horizontal wiring of the row
+must run in the channels (the stops block M1 to M6). At 8.64 um the cells fill about 15% of the rows, and each
+stage sits between its row pin and its stop pin. The ends are rounded to 1.728 um. The row on the VSS rail along
+the stops' edge is removed. The grid can put no via stack on that rail without landing on the stops' pins, so
+cells in that row would draw their ground current along 1.3 mm of M1 and M2 from the end channels.
 
 .. list-table:: Placement in the channels
    :header-rows: 1
@@ -348,8 +355,8 @@ row's on every layer where they differ, so that the router reaches every stop pi
      - the row-end stages, and taps that our own script places, because the stock tap script skips rows under
        14 um beside a macro
 
-A stop's boundary stage is 298 scan flops, about 110 um2, so the north channel over a stop (160 um by 1.9 um) is
-about 60% full once its port buffers and repeaters are in.
+A stop's boundary stage is 298 scan flops, about 110 um2, and with its port buffers and repeaters the north
+channel over a stop (160.7 um by 8.4 um of rows) is about 15% full.
 
 .. list-table:: Pin sides of ``mesh_row``
    :header-rows: 1
@@ -483,8 +490,8 @@ Power
 -----
 
 Supply enters only through VDD and VSS bumps on the package's 50 um grid. We need one bump row along the row's
-centre line (y = 22.815 um in the outline of run row-3) at x = 25 + 50 i um from the row's west edge, with VDD on
-even i and VSS on odd i. Over 1,299 um that is i = 0 to 25, 13 VDD and 13 VSS sites, about 3.2 over each stop.
+centre line (y = 28.890 um in the outline of run row-4) at x = 25 + 50 i um from the row's west edge, with VDD on
+even i and VSS on odd i. Over 1,296 um that is i = 0 to 25, 13 VDD and 13 VSS sites, about 3.2 over each stop.
 Sign-off feeds the grid at those sites alone (``flow/mesh_row/power_sources.toml``, written from the floorplan).
 The end spans, fed by one bump of a rail, are the weak part of this grid, and IR has not been run yet.
 

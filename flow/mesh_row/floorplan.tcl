@@ -40,34 +40,19 @@ foreach inst $stops {
 set north_edge [expr { $south + $stop_height }]
 set east_edge $x
 
-# Tracks for stop pins off the row's grid
-# A stop is 4,462.5 M3 pitches wide and sits 2.7 um above the die's edge, so
-# many stop pins lie between the row's tracks. The router reaches most of
-# them off the tracks, but not the odd stops' clk and local_discards[0],
-# beside the channels' supply via stacks, nor some M4 pins at the row's ends.
-# Every clock or control pin off the grid, and every horizontal one at the
-# ends, gets a track of its own at its centre. A track under every flit pin too would cross the channels
-# under every cell and multiply the router's pin access patterns, and a whole
-# second pattern makes the global router take the average spacing of all
-# tracks as the layer's pitch.
-set pin_tracks {}
+# Every stop pin that the row wires to must lie on one of the row's tracks,
+# which the outline gives by the stop's width and height above the die's edge
+set off_grid {}
 foreach inst $stops {
+  lassign [$inst getLocation] x0 y0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } { continue }
-    set abutted [expr { [llength [$net getBTerms]] == 0 }]
-    foreach other [$net getITerms] {
-      if { ![[[$other getInst] getMaster] isBlock] } { set abutted 0 }
-    }
-    if { $abutted } { continue }
-    set flit [string match *_flit* [[$iterm getMTerm] getName]]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [$box getTechLayer]
         if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } { continue }
-        if { $flit && [$layer getDirection] eq "VERTICAL" } { continue }
         set grid [$block findTrackGrid $layer]
-        lassign [$inst getLocation] x0 y0
         if { [$layer getDirection] eq "VERTICAL" } {
           lassign [$grid getGridPatternX 0] origin count step
           set at [expr { $x0 + ([$box xMin] + [$box xMax]) / 2 }]
@@ -76,26 +61,14 @@ foreach inst $stops {
           set at [expr { $y0 + ([$box yMin] + [$box yMax]) / 2 }]
         }
         if { ($at - $origin) % $step } {
-          dict set pin_tracks [list [$layer getName] $at] [list $grid [$layer getDirection] $step]
+          lappend off_grid "[$inst getName]/[[$iterm getMTerm] getName]"
         }
       }
     }
   }
 }
-dict for { key entry } $pin_tracks {
-  lassign $key layer_name at
-  lassign $entry grid direction step
-  if { $direction eq "VERTICAL" } {
-    $grid addGridPatternX $at 1 $step
-  } else {
-    $grid addGridPatternY $at 1 $step
-  }
-  dict incr added $layer_name
-}
-if { [info exists added] } {
-  dict for { layer_name tracks } $added {
-    puts "$layer_name: $tracks tracks added for stop pins"
-  }
+if { [llength $off_grid] } {
+  utl::error FLW 905 "[llength $off_grid] stop pins lie off the row's tracks, the first [lindex $off_grid 0]."
 }
 
 # Rows only in the channels. Short rows beside the stops stay; the tap
@@ -154,8 +127,7 @@ proc stop_pin { inst name } {
 }
 
 # A pin reaches 0.192 um into the die from the edge point given, on the track
-# nearest to it. A stop whose width is not a whole number of track pitches
-# leaves every other stop's pins half a track off the row's tracks.
+# nearest to it
 proc place_row_pin { name layer x y vertical } {
   set block [ord::get_db_block]
   set die [$block getDieArea]

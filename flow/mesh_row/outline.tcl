@@ -60,13 +60,34 @@ set buffer_area [expr { 5 * $site_width * $row_height }]
 set growth 1.20
 set utilization 0.60
 
+# North and south channels. The stop's edge pins on M4 and M6 stay on the
+# row's tracks only if the stop sits a whole number of those pitches above the
+# die's edge, and on a row as well, which gives a step of 8.64 um (32 rows).
+# Each channel is a whole number of steps. Its wiring, not its cells, sets the
+# size: at 2.2 um, enough for the cells at 60%, the stages were spread along
+# the row away from their pins and global routing overflowed. One step leaves
+# the cells about 15% of the rows, so each stage sits between its two pins.
+proc gcd { a b } {
+  while { $b } { lassign [list $b [expr { $a % $b }]] a b }
+  return $a
+}
+set margin $row_height
+set step [ord::microns_to_dbu $row_height]
+foreach layer_name {M4 M6} {
+  set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+  set step [expr { $step / [gcd $step $pitch] * $pitch }]
+}
+set step [ord::dbu_to_microns $step]
+
 set row_length [expr { $stops * $stop_width }]
 foreach channel {north south} {
   set need($channel) [expr { ($area($channel) + $flops($channel) * $scan_growth + $ports($channel) * $buffer_area) * $growth }]
   set rows [expr { int(ceil($need($channel) / ($row_length * $utilization) / $row_height)) }]
 
-  # One more row, the one on the stops' edge rail, which takes no cells
-  set size($channel) [expr { ($rows + 1) * $row_height }]
+  # One more row, the one on the stops' edge rail, which takes no cells, and
+  # the margin row at the die's edge
+  set steps [expr { max(1, int(ceil(($rows + 2) * $row_height / $step))) }]
+  set size($channel) [expr { $steps * $step - $margin }]
 }
 
 # The end channels run the full height. Their width is kept on a multiple of
@@ -80,8 +101,9 @@ foreach channel {west east} {
 }
 
 foreach channel {north south west east} {
-  if { $size($channel) > 10.0 } {
-    utl::error FLW 901 "The $channel channel needs [format %.2f $size($channel)] um, over the 10 um allowed."
+  set edge_size [expr { $size($channel) + ($channel in {north south} ? $margin : 0) }]
+  if { $edge_size > 10.0 } {
+    utl::error FLW 901 "The $channel channel needs [format %.2f $edge_size] um, over the 10 um allowed."
   }
 }
 
@@ -90,7 +112,6 @@ array set ::channel_size [array get size]
 
 # The core stops a row short of the north and south edges, so that the outer
 # rails and their vias lie inside the die
-set margin $row_height
 set die_width [expr { $stops * $stop_width + $size(west) + $size(east) }]
 set die_height [expr { $full_height + 2 * $margin }]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

@@ -6,12 +6,12 @@
 # 100 um apart on one line, so M8 carries the current along x. Over a span a
 # fed from one side its drop is j a^2 R / 2W, with j the current per um of row
 # and W the rail's total M8 width, so M8 takes its widest legal straps, 2 um
-# at 1 um spacing, 14 um of each rail over the 44 um height. M9 is 10 um wide
-# under each bump and spreads the bump's current over the half height, about
-# 0.22 ohm. Between two bumps of a rail (a = 50 um) that closes up to
-# j = 0.16 mA/um, 2.5 W/mm2. The spans at the row's ends that one bump feeds
-# alone close only up to 1.35 W/mm2 (VSS, 75 um, west end) and 0.8 W/mm2
-# (VSS, 102 um, east end, where the next site is too close to the edge).
+# at 1 um spacing, about 19 um of each rail over the 57.8 um height. M9 is
+# 10 um wide under each bump and spreads the bump's current over the half
+# height, about 0.22 ohm. Between two bumps of a rail (a = 50 um) that closes
+# up to j = 0.22 mA/um, 2.7 W/mm2. The spans of 71 and 75 um at the row's
+# ends that one bump feeds alone (VDD at the east end, VSS at the west end)
+# close only up to about 1.45 W/mm2.
 # M7 pairs every 5.12 um land on every M6 pin strap of the stops and feed the
 # channel rails through via stacks, which leaves M3 to M6 in the channels to
 # signals.
