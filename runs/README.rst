@@ -78,6 +78,16 @@ routing; runs that did not reach them read "not run".
      - 0 (36 of 85 windows)
      - 4,203 (65.8%)
      - ``mesh_stop-4.rst``
+   * - stop-5, outline in 1.728 um columns, slew margin
+     - ``mesh_stop``
+     - GDS and sign-off (OPEN, slack and slew)
+     - -2.8 (sign-off, extracted; -39.1 before the ECO)
+     - -5.2
+     - +2.1 (FF)
+     - 0
+     - 0 (36 of 85 windows)
+     - 4,197 (65.7%)
+     - ``mesh_stop-5.rst``
    * - row-3, own clock trunk on stop-4's views
      - ``mesh_row``
      - clock tree; global routing stopped in pin access (stop pins off the row's tracks)
