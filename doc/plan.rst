@@ -340,6 +340,16 @@ stage sits between its row pin and its stop pin. The ends are rounded to 1.728 u
 the stops' edge is removed. The grid can put no via stack on that rail without landing on the stops' pins, so
 cells in that row would draw their ground current along 1.3 mm of M1 and M2 from the end channels.
 
+Only M7 can carry a wire across a stop, since the stops block M1 to M6. About 27 nets must cross from the north
+channel to the south one: the south stages' clock taps, their reset and scan enable buffers, and links of the
+row's own scan chains. The global router gives M7 no capacity over the stops, although the stop's abstract
+leaves it free and the result is the same with the row's M7 straps removed, so each crossing overflows by one on
+every tile of the stop's height. With its extra iterations the router then moved some crossings round the row's
+ends. One south stage's clock tap came to 100 fF and 360 ps, and its outputs missed setup by 275 ps on the
+global route's parasitics. The row's global route therefore runs without extra iterations and may finish with
+that overflow (``flow/mesh_row/global_route_setup.tcl``), and the detailed router, which sees the free M7 tracks
+over the stops, routes the crossings there.
+
 .. list-table:: Placement in the channels
    :header-rows: 1
 

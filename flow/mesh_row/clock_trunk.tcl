@@ -1,6 +1,15 @@
 # Row clock trunk: an H-tree along the north channel, and the register taps
 
 set block [ord::get_db_block]
+
+# The lockup latches were held at their size through placement. The taps
+# below reconnect their clock pins, which dont_touch forbids.
+foreach inst [$block getInsts] {
+  if { [string match scan_chain*_lockup [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 if { $buffer_master eq "NULL" } {
   utl::error FLW 920 "No clock buffer [lindex $::env(CTS_BUF_LIST) 0] in the libraries."

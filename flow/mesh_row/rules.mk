@@ -138,11 +138,15 @@ mesh_row-clock: $(MESH_ROW_BUILD)/cts.odb
 # Global route with the flow's repair
 mesh_row-grt: $(MESH_ROW_BUILD)/grt.odb
 
-$(MESH_ROW_STAMPS)/grt.sha: $(MESH_ROW_BUILD)/cts.odb $(MESH_ROW_CONFIG) mesh_row_force
-	$(call mesh_row_stamp,)
+$(MESH_ROW_STAMPS)/grt.sha: $(MESH_ROW_BUILD)/cts.odb $(MESH_ROW_CONFIG) flow/mesh_row/global_route_setup.tcl mesh_row_force
+	$(call mesh_row_stamp,flow/mesh_row/rules.mk)
 
+# The hook is given here, with its stage, so that it is no input of the stages
+# before. Antenna repair is left out: the kit has no diode cell, and on the
+# row's congested global route the repair call left no routes for the
+# parasitics estimate after it (EST-0005).
 $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
-	$(MESH_ROW_ORFS) do-5_1_grt
+	$(MESH_ROW_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mesh_row/global_route_setup.tcl SKIP_ANTENNA_REPAIR=1 do-5_1_grt
 	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing at a fixed eight threads, and fill cells

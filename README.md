@@ -12,17 +12,17 @@ under a power-virus load.
 
 The picture is one stop after detailed placement (run stop-3): scan flops in orange sit by the ports they serve,
 and the allocator and crossbar logic in grey fills the middle. The row is eight of these in a line, with its own
-logic in channels of 2.2 to 6.9 um around them (`runs/mesh_row-placed.png`, run row-3: the whole row, then its west end and centre).
+logic in channels of 8.64 um (north and south) and 5.18 um (ends) around them (`runs/mesh_row-placed.png`, run
+row-4: the whole row, then its west end and centre).
 
 **Status: not signed off.** The stop is routed, repaired by an ECO and through its whole sign-off run (run
-stop-4): 23 checks pass and the slew check stays open on one net. The row has its own clock trunk, balanced to
-the routed stop's views, and reaches its clock tree (run row-3). Its global routing stops in pin access, because
-the stop's outline (160.650 um wide, placed 2.7 um up) leaves stop pins between the row's tracks, and a trial
-with the stop on the row's tracks passed pin access but overflowed in global routing, because the 2.2 um
-channels are too thin for the wiring of the boundary stages. So the row has no routed database, GDS or sign-off
-run yet. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen
-yet. CI runs the function checks (design, bench, coverage and mutants) on both levels, the stop's flow through
-placement and the early sign-off of both levels.
+stop-5): 24 checks pass, and setup (2.8 ps on three output paths) and slew (18 pins of one net, 0.332 ns) stay
+open. The row now has its stops on its own tracks and channels wide enough for its wiring, and it passes global
+routing with only the overflow of the 27 nets that cross the stops on M7, which the global router counts as
+blocked (run row-4). Its detailed routing, GDS, sign-off and the own checks on the routed row are the next
+results. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
+function checks (design, bench, coverage and mutants) on both levels, the stop's flow through placement and the
+early sign-off of both levels.
 
 ## Targets and results
 
@@ -30,22 +30,22 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup +3.6 ps, hold +3.7 ps (FF) | stop-4 |
-| stop sign-off | SIGNOFF PASS | OPEN: slew 0.344 ns on one 77-load net (limit 0.32 ns) | stop-4 |
-| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-4 |
-| stop static IR at power-virus power | 1.0% (stop's share) | 0.56% (3.9 mV) | stop-4 |
+| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup -2.8 ps (3 output paths), hold +2.1 ps (FF) | stop-5 |
+| stop sign-off | SIGNOFF PASS | OPEN: setup -2.8 ps, slew 0.332 ns on one 60-load net (limit 0.32 ns) | stop-5 |
+| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-5 |
+| stop static IR at power-virus power | 1.0% (stop's share) | 0.82% (5.8 mV) | stop-5 |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 1.98% (stop0 VSS), row's own cells 1.96%, on the placed row | `scripts/ir_instances.sh` on stop-4 and row-3 placed |
-| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.2 ps (SS), taps within 7 ps of target | row-3 |
+| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.0 ps (SS), taps within 4 ps of target | row-4 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 2.7% after the ECO, row 0.9% placed | stop-4, row-3 |
-| stop outline | about 4:1 at 54% | 160.650 x 40.500 um, 54.01% at the floorplan, 65.8% routed | stop-4 |
-| row channels | at most 10 um | 2.16 (north), 2.43 (south), 6.91 (ends) um | row-3 |
-| row die | one stop high plus channels | 1,299.024 x 45.630 um | row-3 |
-| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,567 routed | stop-4 |
+| SLVT share | at most 32% of cells | stop 2.8% after the ECO, row 0.9% placed | stop-5, row-3 |
+| stop outline | about 4:1 at 54% | 160.704 x 40.500 um, 53.99% at the floorplan, 65.7% routed | stop-5 |
+| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-4 |
+| row die | one stop high plus channels | 1,296.000 x 57.780 um | row-4 |
+| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,726 routed | stop-5 |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
-| row routing, DRC, LVS, sign-off | sign-off | not run: global routing stops in pin access | row-3 |
+| row routing, DRC, LVS, sign-off | sign-off | global route passes with the stop crossings' overflow (setup -27.0 ps on one port, hold met); detailed routing not finished | row-4 |
 
 ## Using the repository
 
