@@ -394,31 +394,31 @@ our own H-tree (``flow/mesh_row/clock_trunk.tcl``). The trunk is built of BUFx12
 in the north channel rows. It splits into two, four and eight taps of equal length and ends at the eight stop
 clock pins, each in the middle of its stop's north edge.
 
-.. list-table:: Trunk taps, x from the row's west edge (run row-3)
+.. list-table:: Trunk taps, x from the row's west edge (run row-4)
    :header-rows: 1
 
    * - level
      - x (um)
    * - root, next to the multiplexer
-     - 649
+     - 648
    * - two taps
-     - 328, 970
+     - 326, 969
    * - four taps
-     - 167, 488, 810, 1,131
+     - 165, 487, 808, 1,130
    * - eight stop pins
-     - 87 + 160.65 n for stop n
+     - 85.5 + 160.704 n for stop n
 
-Every path from the root to a stop pin is seven segments of 80.3 um (562 um) through seven buffers, so the stop
-pins are clocked within 3.2 ps of each other at SS and 2.5 ps at FF (run row-3, placement estimates). Inside a
+Every path from the root to a stop pin is seven segments of 80.4 um (562 um) through seven buffers, so the stop
+pins are clocked within 3.0 ps of each other at SS and 2.4 ps at FF (run row-4, placement estimates). Inside a
 stop, the stock tree builder serves the stop's registers from its pin.
 
 The row's own registers hang from 20 taps: over each stop, one for the boundary stages behind their clock gates
 and one for the ungated registers (valid, credit, ``ready``, the reset copy), and at stops 0 and 7 one of each for
 the row-end stages. The tree builder builds only below these taps. Ahead of each tap, a chain of LVT delay
 buffers brings its registers to the arrival at its stop's pin plus the stop's own insertion delay, which is read
-from the stop's timing view (222 ps at SS, 135 ps at FF for the routed stop). The chains are sized at SS from
-the measured arrivals, and each tap's buffer drive is then trimmed against the worse corner. In run row-3 every
-tap's mean lies within 7.8 ps of its target at SS and 7.0 ps at FF.
+from the stop's timing view (233 ps at SS, 138 ps at FF for the routed stop of run stop-5). The chains are sized
+at SS from the measured arrivals, and each tap's buffer drive is then trimmed against the worse corner. In run
+row-4 every tap's mean lies within 4.0 ps of its target at SS and 3.7 ps at FF.
 
 Neighbouring stops always sit on different taps, and stops 3 and 4 share only the root. With 5% variation on
 both unshared branches, each about 560 ps at SS, two neighbours can differ by about 56 ps for setup at SS and
@@ -503,7 +503,9 @@ Supply enters only through VDD and VSS bumps on the package's 50 um grid. We nee
 centre line (y = 28.890 um in the outline of run row-4) at x = 25 + 50 i um from the row's west edge, with VDD on
 even i and VSS on odd i. Over 1,296 um that is i = 0 to 25, 13 VDD and 13 VSS sites, about 3.2 over each stop.
 Sign-off feeds the grid at those sites alone (``flow/mesh_row/power_sources.toml``, written from the floorplan).
-The end spans, fed by one bump of a rail, are the weak part of this grid, and IR has not been run yet.
+The end spans, fed by one bump of a rail, are the weak part of this grid. Our per-instance IR script, on the
+placed row of run row-3 with the routed stop of run stop-4, found 1.98% at worst at 1.25 times power-virus power
+(stop0, VSS). The routed row has not been run yet.
 
 .. list-table:: Power grid
    :header-rows: 1

@@ -85,3 +85,14 @@ The row's chains were reordered to 4,510 of 5,383 links on one clock leaf (1,593
 the placement estimate read -11.5 ps setup and +8.9 ps hold. On the global route's parasitics 8 endpoints missed
 setup (worst -27.0 ps, at ``scan_out[8]``) and 516 missed the 10 ps hold margin. Repair added 510 hold buffers
 and left setup at -27.0 ps on that one port.
+
+Detailed routing
+----------------
+
+Detailed routing runs at eight threads from the global route above. Its violations after each iteration::
+
+   0: 13538   1: 1776   2: 1158   3: 541   4: 482   5: 445   6: 418   7: 389
+
+The first two iterations took 34 minutes and each later one about three. When this record was written the router
+was in its eighth iteration, so the routed row, its GDS and its sign-off are not part of this run yet, nor are
+the own checks on the routed row (flat timing, clock report, IR per instance, scan shift).
