@@ -71,7 +71,9 @@ gate-level simulation, clocks, IR and power, and two stay open with their figure
 
 The slew margin did not clear the slew check. The same kind of net (B1 inputs of the crossbar's AO cells on one
 select net) still ends 3.6% over the limit on its routed wire, against 7.5% in run stop-4, now at FF. Two
-attempts have missed, so the next one splits the net, by a fanout limit in repair or by a routing ECO.
+attempts have missed. A fanout limit of 32 in the flow's SDC was then tried in a scratch build, and placement
+repair inserted no buffer for it, so that build was stopped before routing. The next attempt splits the net by a
+routing ECO.
 
 Setup misses by 2.8 ps on three output paths from the west port's credit registers to ``west_in_credit``. The
 ECO's own extraction gave +0.4 ps on these paths and found no further cell to swap, and sign-off's extraction is
