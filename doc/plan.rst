@@ -347,8 +347,9 @@ leaves it free and the result is the same with the row's M7 straps removed, so e
 every tile of the stop's height. With its extra iterations the router then moved some crossings round the row's
 ends. One south stage's clock tap came to 100 fF and 360 ps, and its outputs missed setup by 275 ps on the
 global route's parasitics. The row's global route therefore runs without extra iterations and may finish with
-that overflow (``flow/mesh_row/global_route_setup.tcl``), and the detailed router, which sees the free M7 tracks
-over the stops, routes the crossings there.
+that overflow (``flow/mesh_row/global_route_setup.tcl``), so that the crossings stay straight. Their guides then
+lie on M3, over the stops, and in run row-4 the detailed router left shorts on the stops' M6 for some of them.
+The crossings still need guides on M7, which is open work.
 
 .. list-table:: Placement in the channels
    :header-rows: 1

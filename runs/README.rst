@@ -100,12 +100,12 @@ routing; runs that did not reach them read "not run".
      - ``mesh_row-3.rst``
    * - row-4, stops on the row's tracks, 8.64 um channels
      - ``mesh_row``
-     - detailed routing, 389 violations after 8 iterations (still running when recorded)
+     - detailed routing, stopped at 287 violations in iteration 16 (pins over rail via stacks, stop crossings)
      - -27.0 (global route, one port)
      - -27.0
      - +0.1 (FF, global route)
      - 3,100 (1,917 from the 27 stop crossings)
-     - 389 (router, iteration 7)
+     - 287 (router, iteration 15)
      - 55,810 um2 die-level design area (75%)
      - ``mesh_row-4.rst``
    * - row-1 (trial)

@@ -89,10 +89,21 @@ and left setup at -27.0 ps on that one port.
 Detailed routing
 ----------------
 
-Detailed routing runs at eight threads from the global route above. Its violations after each iteration::
+Detailed routing ran at eight threads from the global route above. Its violations after each iteration::
 
-   0: 13538   1: 1776   2: 1158   3: 541   4: 482   5: 445   6: 418   7: 389
+   13538 1776 1158 541 482 445 418 389 379 369 318 305 301 297 293 287 287
 
-The first two iterations took 34 minutes and each later one about three. When this record was written the router
-was in its eighth iteration, so the routed row, its GDS and its sign-off are not part of this run yet, nor are
-the own checks on the routed row (flat timing, clock report, IR per instance, scan shift).
+The first two iterations took 34 minutes and each later one about three. The count stalled near 290, and the
+router's report after iteration 15 (``5_route_drc.rpt-15.rpt``) shows why. Of its 287 markers, 220 lie at the
+die's north edge, M3 spacing between VSS and the wires of the row's ``north_*`` pins. The core stops one row
+short of the edge, so its top rail (VSS, y = 57.51 um) carries a via stack under every M7 strap, and a row pin on
+the track of its stop pin can land right over such a stack. Neither the pins nor the grid can move in routing.
+Most of the others belong to nets that cross the stops. The global router had put the crossings of signal nets
+on M3, which the stops block, and the detailed router, following those guides, dropped vias onto the stops' M6
+(21 shorts on M6, among them the reset buffer net ``net8046`` over stop 0, and 9 M7 spacing markers to the row's
+straps). A few more are M4 spacing on the clock trunk's wide wires and short M3 and M5 rectangles at the trunk's
+taps. The run was stopped in iteration 16, so the row has no routed database, GDS or sign-off from it.
+
+Next, the row pins must keep clear of the top and bottom rails' via stacks (a second empty row at those edges
+would do it without moving the stops), and the crossings need guides on M7, which the global router gives them
+only where it counts M7 as free.

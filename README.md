@@ -19,8 +19,9 @@ row-4: the whole row, then its west end and centre).
 stop-5): 24 checks pass, and setup (2.8 ps on three output paths) and slew (18 pins of one net, 0.332 ns) stay
 open. The row now has its stops on its own tracks and channels wide enough for its wiring, and it passes global
 routing with only the overflow of the 27 nets that cross the stops on M7, which the global router counts as
-blocked (run row-4). Its detailed routing was down to 389 violations after eight iterations and still running
-when this was written, so the row's GDS, its sign-off and the own checks on the routed row are not run yet. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
+blocked (run row-4). Its detailed routing stalled at 287 violations and was stopped: row pins at the north
+edge run into the via stacks of the top rail, and the crossings of signal nets were guided onto the stops' blocked
+layers. So the row's GDS, its sign-off and the own checks on the routed row are not run yet. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
 function checks (design, bench, coverage and mutants) on both levels, the stop's flow through placement and the
 early sign-off of both levels.
 
@@ -45,7 +46,7 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | row die | one stop high plus channels | 1,296.000 x 57.780 um | row-4 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,726 routed | stop-5 |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
-| row routing, DRC, LVS, sign-off | sign-off | global route passes with the stop crossings' overflow (setup -27.0 ps on one port, hold met); detailed routing at 389 violations after 8 iterations, not finished | row-4 |
+| row routing, DRC, LVS, sign-off | sign-off | global route passes with the stop crossings' overflow (setup -27.0 ps on one port, hold met); detailed routing stopped at 287 violations (pins over rail via stacks, stop crossings) | row-4 |
 
 ## Using the repository
 
