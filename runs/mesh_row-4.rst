@@ -48,7 +48,8 @@ Nets across the stops
 
 About 27 nets must cross a stop from the north channel to the south one (the south stages' clock taps, reset and
 scan enable buffers, and row chain links). The global router gives M7 no capacity over the stops, although the
-stop's abstract blocks only M1 to M6. Removing the row's M7 straps left the figures unchanged, and the CUGR
+stop's abstract blocks only M1 to M6. Removing the row's M7 straps left the figures unchanged, and so did
+removing the abstract's M5 or M6 obstruction in a test, so the zero does not come from those shapes. The CUGR
 router, tried once, took M7 over the stops but ended with 2,428 overflows and a repair failure (RSZ-0074). With
 FastRoute's 30 extra iterations, the crossings were moved round the row's ends. On the global route's parasitics
 one south stage's clock tap came to 100.8 fF and 360 ps, and repair_timing then started from::
