@@ -342,14 +342,23 @@ cells in that row would draw their ground current along 1.3 mm of M1 and M2 from
 
 Only M7 can carry a wire across a stop, since the stops block M1 to M6. About 27 nets must cross from the north
 channel to the south one: the south stages' clock taps, their reset and scan enable buffers, and links of the
-row's own scan chains. The global router gives M7 no capacity over the stops, although the stop's abstract
-leaves it free and the result is the same with the row's M7 straps removed, so each crossing overflows by one on
-every tile of the stop's height. With its extra iterations the router then moved some crossings round the row's
-ends. One south stage's clock tap came to 100 fF and 360 ps, and its outputs missed setup by 275 ps on the
-global route's parasitics. The row's global route therefore runs without extra iterations and may finish with
-that overflow (``flow/mesh_row/global_route_setup.tcl``), so that the crossings stay straight. Their guides then
-lie on M3, over the stops, and in run row-4 the detailed router left shorts on the stops' M6 for some of them.
-The crossings still need guides on M7, which is open work.
+row's own scan chains. OpenROAD's global router blocks the layer just above a block's top obstruction whenever
+that layer is the highest routing layer, so with M7 on top it counted no M7 over the stops (run row-4), and the
+crossings overflowed by one on every tile of a stop's height. With extra iterations it moved some of them round
+the row's ends (one south stage's clock tap came to 100 fF and 360 ps), and without them their guides lay on M3
+over the stops, where the detailed router left shorts on the stops' M6. The row's global route therefore runs up
+to M8 with all of M8's capacity taken away, which leaves M7 open over the stops, and sets the top layer back to
+M7 for detailed routing (``flow/mesh_row/global_route_setup.tcl`` and ``global_route_done.tcl``). With the
+flow's usual extra iterations, a trial on the clock tree of run row-4 then routed with no overflow and every
+crossing on M7.
+
+Row pins sit 0.192 um deep at the die's north and south edges, and the outer rails of the channels 0.27 um inside
+those edges. Under each M7 strap the grid drops a via stack onto every rail, with pads on M3 to M6. A pin over
+such a stack is 0.06 um from its pad, too close for the via and jog its wire would need to pass it, and in run
+row-4 that gave 220 of the last 287 routing markers. Once the grid is built, ``flow/mesh_row/pin_clearance.tcl``
+moves every north or south pin that lies over or within one pitch of such a pad to the nearest free track of
+its layer (1,747 of 7,221 pins, by at most 0.36 um), and its wire jogs lower in the channel. It then fails on any
+pin still too close (seen failing on the floorplan of run row-4: 1,747 pins).
 
 .. list-table:: Placement in the channels
    :header-rows: 1

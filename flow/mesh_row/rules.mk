@@ -85,11 +85,14 @@ $(MESH_ROW_BUILD)/synth.v: $(MESH_ROW_STAMPS)/synth.sha
 mesh_row-floorplan: $(MESH_ROW_BUILD)/floorplan.odb
 
 $(MESH_ROW_STAMPS)/floorplan.sha: $(MESH_ROW_BUILD)/synth.v $(MESH_ROW_VIEWS_DIR)/mesh_stop.lef $(MESH_ROW_CONFIG) \
-    $(addprefix flow/mesh_row/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl) flow/scan/scan_swap.tcl mesh_row_force
+    $(addprefix flow/mesh_row/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl pin_clearance.tcl scan_swap.tcl) \
+    flow/scan/scan_swap.tcl mesh_row_force
 	$(call mesh_row_stamp,)
 
+# The pins are moved off the grid's via stacks once the grid is built. The
+# hook is given here, so that it is no input of synthesis.
 $(MESH_ROW_BUILD)/floorplan.odb: $(MESH_ROW_STAMPS)/floorplan.sha
-	$(MESH_ROW_ORFS) do-floorplan
+	$(MESH_ROW_ORFS) POST_PDN_TCL=$(CURDIR)/flow/mesh_row/pin_clearance.tcl do-floorplan
 	cp $(MESH_ROW_RESULTS)/2_floorplan.odb $@
 
 # Bump sites as signoff's power sources, written from the floorplan into the
@@ -138,15 +141,17 @@ mesh_row-clock: $(MESH_ROW_BUILD)/cts.odb
 # Global route with the flow's repair
 mesh_row-grt: $(MESH_ROW_BUILD)/grt.odb
 
-$(MESH_ROW_STAMPS)/grt.sha: $(MESH_ROW_BUILD)/cts.odb $(MESH_ROW_CONFIG) flow/mesh_row/global_route_setup.tcl mesh_row_force
+$(MESH_ROW_STAMPS)/grt.sha: $(MESH_ROW_BUILD)/cts.odb $(MESH_ROW_CONFIG) \
+    $(addprefix flow/mesh_row/,global_route_setup.tcl global_route_done.tcl) mesh_row_force
 	$(call mesh_row_stamp,flow/mesh_row/rules.mk)
 
-# The hook is given here, with its stage, so that it is no input of the stages
-# before. Antenna repair is left out: the kit has no diode cell, and on the
-# row's congested global route the repair call left no routes for the
-# parasitics estimate after it (EST-0005).
+# The hooks are given here, with their stage, so that they are no input of the
+# stages before. Antenna repair is left out: the kit has no diode cell (on the
+# row's congested global route of run row-4 the repair call also left no
+# routes for the parasitics estimate after it, EST-0005).
 $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
-	$(MESH_ROW_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mesh_row/global_route_setup.tcl SKIP_ANTENNA_REPAIR=1 do-5_1_grt
+	$(MESH_ROW_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mesh_row/global_route_setup.tcl \
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mesh_row/global_route_done.tcl SKIP_ANTENNA_REPAIR=1 do-5_1_grt
 	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing at a fixed eight threads, and fill cells
