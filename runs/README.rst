@@ -88,6 +88,16 @@ routing; runs that did not reach them read "not run".
      - 0 (36 of 85 windows)
      - 4,197 (65.7%)
      - ``mesh_stop-5.rst``
+   * - stop-6, routing ECO (slew split, output sizing)
+     - ``mesh_stop``
+     - GDS and sign-off (PASS)
+     - +5.6 (sign-off, extracted)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 (36 of 85 windows)
+     - 4,199 (65.7%)
+     - ``mesh_stop-6.rst``
    * - row-3, own clock trunk on stop-4's views
      - ``mesh_row``
      - clock tree; global routing stopped in pin access (stop pins off the row's tracks)

@@ -1,7 +1,7 @@
 # Timing ECO, second session: the swaps found by vt_swap_eco.tcl, and the
 # removal of supply via stacks that break a spacing rule beside an edge pin,
-# on the routed database. It writes 5_route.odb and .sdc, which the ECO
-# variant then finishes.
+# on the routed database. It writes 5_5_eco.odb and .sdc for the third
+# session (route_eco.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_3_routed.sdc
@@ -85,5 +85,5 @@ foreach stack $stacks {
 puts "ECO: [llength $stacks] supply via stacks beside an M3 edge pin, $removed shapes removed"
 
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc

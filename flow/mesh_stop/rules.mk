@@ -28,7 +28,7 @@ MESH_STOP_CTS_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/cts_setup.tcl flow/mes
 	constraints/mesh_stop/flow.sdc constraints/mesh_stop/ports.sdc
 MESH_STOP_GRT_INPUTS = $(MESH_STOP_CONFIG)
 MESH_STOP_ROUTE_INPUTS = $(MESH_STOP_CONFIG)
-MESH_STOP_ECO_INPUTS = $(MESH_STOP_CONFIG) flow/eco/vt_swap_eco.tcl flow/eco/apply_eco.tcl \
+MESH_STOP_ECO_INPUTS = $(MESH_STOP_CONFIG) flow/eco/vt_swap_eco.tcl flow/eco/apply_eco.tcl flow/eco/route_eco.tcl \
 	constraints/mesh_stop/flow.sdc \
 	constraints/mesh_stop/ports.sdc
 MESH_STOP_FINAL_INPUTS = $(MESH_STOP_CONFIG)
@@ -88,7 +88,9 @@ $(MESH_STOP_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_1_grt.odb $(MESH_STOP_S
 
 # Timing ECO on the extracted routed stop, in a flow variant of its own: cells
 # on setup paths within 10 ps of failing, and drivers of nets over the slew
-# limit, move to SLVT, which needs no new routing
+# limit, move to SLVT, which needs no new routing. Then the slew misses left
+# are split with buffers and the setup paths within 5 ps are sized, and the
+# nets that changed are routed again.
 $(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/eco.sha256
 	@mkdir -p $(@D)
 	cp $(MESH_STOP_RESULTS)/5_route.odb $(@D)/5_3_routed.odb
@@ -97,6 +99,8 @@ $(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_ST
 		RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc ECO_SETUP_MARGIN=10
 	$(MESH_STOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_eco.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(MESH_STOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_route ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc ECO_SETUP_MARGIN=5
 
 # Metal fill, extraction, the final report and the GDS of the repaired stop
 $(MESH_STOP_ECO_RESULTS)/6_final.gds: $(MESH_STOP_ECO_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/final.sha256

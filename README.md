@@ -15,9 +15,9 @@ and the allocator and crossbar logic in grey fills the middle. The row is eight 
 logic in channels of 8.64 um (north and south) and 5.18 um (ends) around them (`runs/mesh_row-placed.png`, run
 row-4: the whole row, then its west end and centre).
 
-**Status: not signed off.** The stop is routed, repaired by an ECO and through its whole sign-off run (run
-stop-5): 24 checks pass, and setup (2.8 ps on three output paths) and slew (18 pins of one net, 0.332 ns) stay
-open. The row now has its stops on its own tracks and channels wide enough for its wiring, and it passes global
+**Status: the stop is signed off; the row is not.** The stop is routed, repaired by three ECO sessions (VT
+swaps, then buffers on its long select nets and sizing on its output paths) and reads SIGNOFF PASS, all 26
+checks that apply (run stop-6). The row now has its stops on its own tracks and channels wide enough for its wiring, and it passes global
 routing with only the overflow of the 27 nets that cross the stops on M7, which the global router counts as
 blocked (run row-4). Its detailed routing stalled at 287 violations and was stopped: row pins at the north
 edge run into the via stacks of the top rail, and the crossings of signal nets were guided onto the stops' blocked
@@ -31,20 +31,20 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup -2.8 ps (3 output paths), hold +2.1 ps (FF) | stop-5 |
-| stop sign-off | SIGNOFF PASS | OPEN: setup -2.8 ps, slew 0.332 ns on one 60-load net (limit 0.32 ns) | stop-5 |
-| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-5 |
-| stop static IR at power-virus power | 1.0% (stop's share) | 0.82% (5.8 mV) | stop-5 |
+| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup +5.6 ps, hold +1.6 ps (FF) | stop-6 |
+| stop sign-off | SIGNOFF PASS | PASS (26 checks; worst slew 0.288 ns against 0.32 ns) | stop-6 |
+| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-6 |
+| stop static IR at power-virus power | 1.0% (stop's share) | 0.82% (5.75 mV) | stop-6 |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 1.98% (stop0 VSS), row's own cells 1.96%, on the placed row | `scripts/ir_instances.sh` on stop-4 and row-3 placed |
 | row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.0 ps (SS), taps within 4 ps of target | row-4 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 2.8% after the ECO, row 0.9% placed | stop-5, row-3 |
-| stop outline | about 4:1 at 54% | 160.704 x 40.500 um, 53.99% at the floorplan, 65.7% routed | stop-5 |
+| SLVT share | at most 32% of cells | stop 2.8% after the ECO, row 0.9% placed | stop-6, row-3 |
+| stop outline | about 4:1 at 54% | 160.704 x 40.500 um, 53.99% at the floorplan, 65.7% routed | stop-6 |
 | row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-4 |
 | row die | one stop high plus channels | 1,296.000 x 57.780 um | row-4 |
-| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,726 routed | stop-5 |
+| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,732 routed | stop-6 |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
 | row routing, DRC, LVS, sign-off | sign-off | global route passes with the stop crossings' overflow (setup -27.0 ps on one port, hold met); detailed routing stopped at 287 violations (pins over rail via stacks, stop crossings) | row-4 |
 
