@@ -154,14 +154,18 @@ $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
 	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mesh_row/global_route_done.tcl SKIP_ANTENNA_REPAIR=1 do-5_1_grt
 	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
 
-# Detailed routing at a fixed eight threads, and fill cells
+# Detailed routing at a fixed eight threads, and fill cells. The router stops
+# after 16 iterations: in run row-5 it came to 19 markers by the 14th and
+# stayed there, while its later passes over the whole die took up to 16 minutes
+# and 40 GB each. The markers left are listed, and mended by an ECO.
+MESH_ROW_ROUTE_ITERATIONS ?= 16
 mesh_row-route: $(MESH_ROW_BUILD)/route.odb
 
 $(MESH_ROW_STAMPS)/route.sha: $(MESH_ROW_BUILD)/grt.odb $(MESH_ROW_CONFIG) mesh_row_force
-	$(call mesh_row_stamp,)
+	$(call mesh_row_stamp,flow/mesh_row/rules.mk)
 
 $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
-	$(MESH_ROW_ORFS) NUM_CORES=8 do-5_2_route
+	$(MESH_ROW_ORFS) NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=$(MESH_ROW_ROUTE_ITERATIONS) do-5_2_route
 	$(MESH_ROW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(MESH_ROW_RESULTS)/5_route.odb $@
 
