@@ -155,10 +155,11 @@ $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
 	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing at a fixed eight threads, and fill cells. The router stops
-# after 16 iterations: in run row-5 it came to 19 markers by the 14th and
-# stayed there, while its later passes over the whole die took up to 16 minutes
-# and 40 GB each. The markers left are listed, and mended by an ECO.
-MESH_ROW_ROUTE_ITERATIONS ?= 16
+# after 8 iterations, before its passes over the stubborn tiles: in run row-5
+# the first of those grew past 47 GB at eight threads and was killed for want
+# of memory (a first build had come to 19 markers by its 14th iteration and
+# stayed there). The markers left are listed until an ECO mends them.
+MESH_ROW_ROUTE_ITERATIONS ?= 8
 mesh_row-route: $(MESH_ROW_BUILD)/route.odb
 
 $(MESH_ROW_STAMPS)/route.sha: $(MESH_ROW_BUILD)/grt.odb $(MESH_ROW_CONFIG) mesh_row_force
