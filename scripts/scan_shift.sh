@@ -167,7 +167,16 @@ fi
 # Simulation
 defines=()
 [ $level = mesh_row ] && defines=(-DSCAN_LEVEL_ROW)
-sources=("$work/cells.v" tests/scan/icg_cells.sv "${netlists[@]}" tests/scan/scan_shift_tb.sv)
+# Verilator refuses a net and an instance of one name in a module, which the
+# row's clock trunk gives some buffers: such nets are renamed for simulation
+sim_netlists=()
+for index in "${!netlists[@]}"; do
+  sim_netlist=$work/netlist_$index.v
+  python3 tests/scan/unclash_names.py "${netlists[$index]}" "$sim_netlist" > "$sim_netlist.log" 2>&1 \
+    || fail "renaming nets in ${netlists[$index]}, see $sim_netlist.log"
+  sim_netlists+=("$sim_netlist")
+done
+sources=("$work/cells.v" tests/scan/icg_cells.sv "${sim_netlists[@]}" tests/scan/scan_shift_tb.sv)
 if [ $simulator = verilator ]; then
   rm -rf "$work/verilator"
   timeout 3600 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

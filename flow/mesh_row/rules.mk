@@ -173,12 +173,15 @@ $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
 # Metal fill, extraction, the final report and the GDS with the stop's merged in
 mesh_row-final: $(MESH_ROW_BUILD)/final.gds
 
-$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) flow/mesh_row/layer_rc.tcl \
+$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) \
+    $(addprefix flow/mesh_row/,layer_rc.tcl net_names.tcl final_report_setup.tcl) \
     $(MESH_ROW_VIEWS_DIR)/mesh_stop.gds mesh_row_force
 	$(call mesh_row_stamp,)
 
+# The hook before the final report sets the layers' resistance and renames the
+# nets that share a name with an instance; it is given here, with its stage
 $(MESH_ROW_BUILD)/final.gds: $(MESH_ROW_STAMPS)/final.sha
-	$(MESH_ROW_ORFS) do-finish
+	$(MESH_ROW_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/mesh_row/final_report_setup.tcl do-finish
 	$(MESH_ROW_ORFS) do-gds
 	cp $(MESH_ROW_RESULTS)/6_final.gds $@
 
