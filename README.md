@@ -13,15 +13,15 @@ under a power-virus load.
 The picture is one stop after detailed placement (run stop-3): scan flops in orange sit by the ports they serve,
 and the allocator and crossbar logic in grey fills the middle. The row is eight of these in a line, with its own
 logic in channels of 8.64 um (north and south) and 5.18 um (ends) around them (`runs/mesh_row-placed.png`, run
-row-4: the whole row, then its west end and centre).
+row-5: the whole row, then its west end and centre).
 
 **Status: the stop is signed off; the row is not.** The stop is routed, repaired by three ECO sessions (VT
 swaps, then buffers on its long select nets and sizing on its output paths) and reads SIGNOFF PASS, all 26
-checks that apply (run stop-6). The row now has its stops on its own tracks and channels wide enough for its wiring, and it passes global
-routing with only the overflow of the 27 nets that cross the stops on M7, which the global router counts as
-blocked (run row-4). Its detailed routing stalled at 287 violations and was stopped: row pins at the north
-edge run into the via stacks of the top rail, and the crossings of signal nets were guided onto the stops' blocked
-layers. So the row's GDS, its sign-off and the own checks on the routed row are not run yet. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
+checks that apply (run stop-6). The row is routed and has a GDS (run row-5): global routing now sees M7 open
+over the stops and ends with no overflow, and the row pins keep clear of the grid's via stacks. Detailed routing
+stops after nine iterations with 84 markers, 60 of them on the clock trunk's wide wires, because its later passes
+need more memory than the machine has; an ECO on the routed row is the next step. The row's sign-off run and its
+own checks are in `runs/mesh_row-5.rst`. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
 function checks (design, bench, coverage and mutants) on both levels, the stop's flow through placement and the
 early sign-off of both levels.
 
@@ -36,17 +36,17 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-6 |
 | stop static IR at power-virus power | 1.0% (stop's share) | 0.82% (5.75 mV) | stop-6 |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 1.98% (stop0 VSS), row's own cells 1.96%, on the placed row | `scripts/ir_instances.sh` on stop-4 and row-3 placed |
-| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.0 ps (SS), taps within 4 ps of target | row-4 |
+| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.0 ps (SS), taps within 5.7 ps of target | row-5 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
 | SLVT share | at most 32% of cells | stop 2.8% after the ECO, row 0.9% placed | stop-6, row-3 |
 | stop outline | about 4:1 at 54% | 160.704 x 40.500 um, 53.99% at the floorplan, 65.7% routed | stop-6 |
-| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-4 |
-| row die | one stop high plus channels | 1,296.000 x 57.780 um | row-4 |
+| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-5 |
+| row die | one stop high plus channels | 1,296.000 x 57.780 um | row-5 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,732 routed | stop-6 |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
-| row routing, DRC, LVS, sign-off | sign-off | global route passes with the stop crossings' overflow (setup -27.0 ps on one port, hold met); detailed routing stopped at 287 violations (pins over rail via stacks, stop crossings) | row-4 |
+| row routing, DRC, LVS, sign-off | sign-off | global route overflow 0 (setup -12.8 ps, hold met); detailed routing 84 markers after nine iterations (60 on the clock trunk, 24 at rail via stacks); sign-off in `runs/mesh_row-5.rst` | row-5 |
 
 ## Using the repository
 
