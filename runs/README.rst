@@ -118,6 +118,16 @@ routing; runs that did not reach them read "not run".
      - 287 (router, iteration 15)
      - 55,810 um2 die-level design area (75%)
      - ``mesh_row-4.rst``
+   * - row-5, M7 open over the stops, pins off the via stacks, on stop-6's views
+     - ``mesh_row``
+     - GDS and sign-off (FAIL: clocks; OPEN: routing, DRC, parasitics, slack)
+     - -10.5 (sign-off, extracted; one port)
+     - -10.5
+     - -26.0 (FF, shift)
+     - 0
+     - 84 (router, after nine iterations)
+     - 3,701 outside the stops
+     - ``mesh_row-5.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

@@ -125,8 +125,11 @@ the final stage was run again on the same routed database.
 Sign-off
 --------
 
-``signoff run signoff/mesh_row.toml --record`` on the renamed database. The groups it had reported when this
-record was written:
+``signoff run signoff/mesh_row.toml --record`` on the renamed database (71 minutes at four jobs, most of it the
+DRC deck):
+
+   SIGNOFF FAIL mesh_row (not signed off): 25 passed; failed: clocks; open: routing, drc, parasitics, slack;
+   not applicable: frozen, antenna, rebuilt, record
 
 .. list-table::
    :header-rows: 1
@@ -134,16 +137,30 @@ record was written:
    * - group
      - result
    * - lock, placement, size, structure, design, grid, equiv, crossings, electrical, corners, macros, rtl, lvs,
-       power, ir, coverage
-     - pass
+       power, ir, coverage, bench, exceptions, constrained, sdc, gatesim, mutants, levels, goals, faults
+     - pass. Among the figures: worst slew 0.309 ns at SS (limit 0.32), power 79.2 mW (power-virus run, TT),
+       IR 0.99% on VDD and 0.83% on VSS (row limit 1.4%), LVS with no open or short and every port labelled
    * - slack
      - open: func output setup at SS -10.5 ps on 1 of 3,950 endpoints (``scan_chain8_lockup`` to
-       ``scan_out[8]``); hold at FF -25.1 ps on 726 of 16,853 endpoints, ``local_in_flit`` ports into the stops'
-       ``local_in_flit`` pins (shift: -26.0 ps, 767); hold at SS -1.3 ps on one scan path in the west row-end
-       stage
+       ``scan_out[8]``); hold at FF -25.1 ps on 726 of 16,853 endpoints, the ``local_in_flit`` ports into the
+       stops' ``local_in_flit`` pins (shift: -26.0 ps, 767); hold at SS -1.3 ps on one scan path in the west
+       row-end stage
+   * - clocks
+     - fail (no pending row when the run started): port skew 85.5 ps at SS and 54.1 ps at TT against 45.5 ps,
+       on 4 of 5,368 port registers, led by the row's chain 8 lockup latch
    * - parasitics
-     - open: 2,252 of 36,389 loaded nets have no parasitics, the nets joined by abutment between stops, which
+     - open: 2,142 of 36,389 loaded nets have no parasitics, the nets joined by abutment between stops, which
        have no wire in the row
+   * - routing
+     - open: the 84 markers that detailed routing left (above)
+   * - drc
+     - open, on 156 of the 780 windows: V6 spacing 55,897 markers in the row grid's M2 to M7 via stacks; M9
+       width 24 markers (the 10 um M9 straps over the 2 um maximum); M5 width 76, M5 bend 12 and M4 width 8
+       markers on the clock trunk's double-width wires
+
+The DRC deck ran on a fifth of the windows, as sign-off draws them, so 624 windows were not checked. Equivalence
+and the RTL comparison ran with ``scan_en`` at 0. The pending rows now hold each open item with these figures,
+and a row for clocks has been added.
 
 Own checks
 ----------
@@ -153,3 +170,30 @@ Own checks
   netlists; SCAN SHIFT PASS (393 s).
 - ``make mesh_row-check-floorplan``: channels 8.64, 8.64 and 5.184 um, 373 of 26,734 logic cells SLVT (1.4%);
   ROW FLOORPLAN PASS.
+- ``scripts/ir_instances.sh``: static IR of every stop instance at 1.25 times its own power-virus power
+  (8.8 to 12.1 mW a stop) with the row's drop at its taps added, against 3% per rail: worst stop0 VSS, 2.35%
+  (1.02% its own, 1.35% the row's at its pins), then stop7 VDD 1.96%; the row's own cells 1.88% (VDD) and
+  1.55% (VSS); IR INSTANCES PASS. Maps and figures are in ``build/ir_instances``.
+- ``scripts/clock_report.sh mesh_row`` (sign-off's parasitics): 29 stop-to-row and stop-to-stop pairs exceed the
+  plan's 56 ps setup clock difference at SS (57.1 to 114.3 ps; the row's registers are clocked before the stops)
+  and 40 pairs its 36 ps hold difference at FF (37.5 to 84.9 ps), and 4,284 drivers of the abutted nets are only
+  partly annotated; CLOCK REPORT FAIL at both corners.
+- ``scripts/flat_timing.sh`` (each level's final netlist with sign-off's parasitics, every stop instance, 232,590
+  leaf cells): func setup at SS -38.4 ps on 2,238 of 13,925 port endpoints (``local_in_flit`` into the stops'
+  ingress banks; sign-off's timing on the stop's views does not show it), every other class met (stop internal
+  +3.7 ps, stop to stop +62.7 ps); func hold at FF -19.9 ps on 1,037 port endpoints (the same local ports),
+  -16.2 ps on 3 scan paths in the west row-end stage and -0.5 ps on one row-to-stop path; shift setup met
+  (+835 ps at SS), shift hold -19.9 ps at FF on the same paths; FLAT TIMING FAIL in every mode and corner.
+- ``make handoff``: stops with "2142 loaded nets without parasitics from 6_final.spef" (the abutted nets), so no
+  hand-off views of the row were written.
+- ``scripts/scan_shift.sh mesh_row`` and ``scripts/ir_instances.sh`` pass (above).
+
+Still open
+----------
+
+Every item above that fails or is open stands in ``signoff/pending`` with its figure. In order of what unblocks
+most: a wire over each abutment, so that the abutted nets get parasitics (sign-off's parasitics, the clock
+report's and flat timing's annotation, the hand-off); the grid's M2 to M7 via cut pitch and M9 strap width
+(DRC), which change the floorplan; the clock trunk's non-default rule (DRC and the router's markers); then the
+local ports' hold and setup and the row's chain 8 end (slack, clocks), and an ECO for the router's other
+markers.

@@ -20,8 +20,12 @@ swaps, then buffers on its long select nets and sizing on its output paths) and 
 checks that apply (run stop-6). The row is routed and has a GDS (run row-5): global routing now sees M7 open
 over the stops and ends with no overflow, and the row pins keep clear of the grid's via stacks. Detailed routing
 stops after nine iterations with 84 markers, 60 of them on the clock trunk's wide wires, because its later passes
-need more memory than the machine has; an ECO on the routed row is the next step. The row's sign-off run and its
-own checks are in `runs/mesh_row-5.rst`. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
+need more memory than the machine has; an ECO on the routed row is the next step. The row's whole sign-off run
+reads SIGNOFF FAIL: 25 checks pass (LVS, equivalence, gate-level simulation, IR, power, electrical among them),
+clocks fail (port skew 85.5 ps on the row's chain 8 lockup latch), and routing, DRC (grid via spacing, M9 strap
+width, the clock trunk's double-width wires), parasitics (the abutted nets) and slack (setup -10.5 ps on one
+port, hold -25.1 ps at FF on the local ports) are open. The own checks on the routed row are in
+`runs/mesh_row-5.rst`. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet. CI runs the
 function checks (design, bench, coverage and mutants) on both levels, the stop's flow through placement and the
 early sign-off of both levels.
 
@@ -35,18 +39,18 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | stop sign-off | SIGNOFF PASS | PASS (26 checks; worst slew 0.288 ns against 0.32 ns) | stop-6 |
 | stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-6 |
 | stop static IR at power-virus power | 1.0% (stop's share) | 0.82% (5.75 mV) | stop-6 |
-| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 1.98% (stop0 VSS), row's own cells 1.96%, on the placed row | `scripts/ir_instances.sh` on stop-4 and row-3 placed |
+| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.35% (stop0 VSS), row's own cells 1.88% (VDD), on the routed row | `scripts/ir_instances.sh` on stop-6 and row-5 |
 | row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 3.0 ps (SS), taps within 5.7 ps of target | row-5 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 2.8% after the ECO, row 0.9% placed | stop-6, row-3 |
+| SLVT share | at most 32% of cells | stop 2.8% after the ECO, row 1.4% of its logic cells routed | stop-6, row-5 |
 | stop outline | about 4:1 at 54% | 160.704 x 40.500 um, 53.99% at the floorplan, 65.7% routed | stop-6 |
 | row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-5 |
 | row die | one stop high plus channels | 1,296.000 x 57.780 um | row-5 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 25,732 routed | stop-6 |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 19,059 placed | row-3 |
-| row routing, DRC, LVS, sign-off | sign-off | global route overflow 0 (setup -12.8 ps, hold met); detailed routing 84 markers after nine iterations (60 on the clock trunk, 24 at rail via stacks); sign-off in `runs/mesh_row-5.rst` | row-5 |
+| row routing, DRC, LVS, sign-off | SIGNOFF PASS | FAIL: 25 checks pass (LVS among them); clocks fail; routing (84 router markers), DRC, parasitics and slack (setup -10.5 ps, hold -25.1 ps at FF) open | row-5 |
 
 ## Using the repository
 
