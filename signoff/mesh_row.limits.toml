@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the estimate of 13,000 cells of the row's own logic
+# Twice the estimate of 13,000 cells of the row's own logic; synthesis may reach 1.5 times this
 cells = 26000
 
 # Static drop at power-virus power. The limit is 3% per rail at 1.25 times that
@@ -82,3 +82,9 @@ max = 6
 [[goal]]
 figure = "bench_credit_loop_shortfall"
 max = 0
+
+# Outline at RTL freeze: eight stops of 160.704 x 40.500 um in a line, with
+# channels of at most 10 um on every side, (8 x 160.704 + 20) x (40.5 + 20) um
+[[goal]]
+figure = "die_area_um2"
+max = 78991

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the estimate of 26,000 cells
+# Twice the estimate of 26,000 cells; synthesis may reach 1.5 times this
 cells = 52000
 
 # Static drop at power-virus power. The limit is 3% per rail at 1.25 times that
@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 160.704 x 40.500 um, about 4:1, with the cells after
+# scan insertion and tap cells at 54% of it
+[[goal]]
+figure = "die_area_um2"
+max = 6509
