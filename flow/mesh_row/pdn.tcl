@@ -49,8 +49,11 @@ foreach centre {20.8 25.0 29.2} {
 
 add_pdn_connect -grid row -layers {M1 M2}
 # The rails' via stacks: at the default pitch their V6 cuts stand under the
-# deck's 45 nm spacing, as over the stops
-add_pdn_connect -grid row -layers {M2 M7} -cut_pitch 0.078
+# deck's 45 nm spacing, as over the stops. Two columns of cuts are plenty for
+# the channel cells' current. With the seven that fill an M7 strap, each pad
+# on M3 and M5 closed 14 vertical tracks, and signal wires ending beside the
+# pads left 12 spacing markers (run row-7).
+add_pdn_connect -grid row -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid row -layers {M7 M8}
 # The default M8 to M9 via array breaks the deck's cut spacing
 add_pdn_connect -grid row -layers {M8 M9} -cut_pitch 0.114

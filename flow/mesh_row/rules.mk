@@ -88,14 +88,16 @@ $(MESH_ROW_BUILD)/synth.v: $(MESH_ROW_STAMPS)/synth.sha
 mesh_row-floorplan: $(MESH_ROW_BUILD)/floorplan.odb
 
 $(MESH_ROW_STAMPS)/floorplan.sha: $(MESH_ROW_BUILD)/synth.v $(MESH_ROW_VIEWS_DIR)/mesh_stop.lef $(MESH_ROW_CONFIG) \
-    $(addprefix flow/mesh_row/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl pin_clearance.tcl scan_swap.tcl) \
+    $(addprefix flow/mesh_row/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl rail_vias.tcl stop_edges.tcl \
+      pin_clearance.tcl scan_swap.tcl) \
     flow/scan/scan_swap.tcl mesh_row_force
 	$(call mesh_row_stamp,)
 
-# The pins are moved off the grid's via stacks once the grid is built. The
-# hook is given here, so that it is no input of synthesis.
+# Once the grid is built, its rail vias are cut short, V6 is obstructed at
+# the stops and the pins are moved off the via stacks. The hook is given
+# here, so that it is no input of synthesis.
 $(MESH_ROW_BUILD)/floorplan.odb: $(MESH_ROW_STAMPS)/floorplan.sha
-	$(MESH_ROW_ORFS) POST_PDN_TCL=$(CURDIR)/flow/mesh_row/pin_clearance.tcl do-floorplan
+	$(MESH_ROW_ORFS) POST_PDN_TCL=$(CURDIR)/flow/mesh_row/post_pdn.tcl do-floorplan
 	cp $(MESH_ROW_RESULTS)/2_floorplan.odb $@
 
 # Bump sites as signoff's power sources, written from the floorplan into the
