@@ -53,7 +53,12 @@ set_output_delay {*}$outside -min 0 $end_outputs
 # bit only in the low phase, and the stop keeps 582 ps of the cycle for it, so
 # scan_out leaves 200 ps outside the row; scan_in gets the row ends' 410 ps.
 set_input_delay {*}$outside -max 410 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
+# The stops' views carry no on-chip variation inside the stop, and flat timing
+# of run row-7 read the scan inputs 8.5 ps short of hold at FF where the views
+# had them met. The flow repairs them against 20 ps more than sign-off's 0.
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
+
 set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

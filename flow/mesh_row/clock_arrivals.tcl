@@ -72,7 +72,7 @@ proc clock_taps { } {
 
   set taps [dict create]
   foreach inst [$block getInsts] {
-    if { ![regexp {^clock_(registers|gates)_(\d+)(_end)?$} [$inst getName] -> kind index] } { continue }
+    if { ![regexp {^clock_(registers|gates)_(\d+)(_end|_centre)?$} [$inst getName] -> kind index] } { continue }
     if { $index >= [llength $stops] } {
       utl::error FLW 935 "[$inst getName] has no stop."
     }
@@ -153,6 +153,71 @@ proc report_clock_balance { balance } {
     }
   }
   return $worst
+}
+
+# Lengthen (count > 0) or shorten the chain of delay buffers between a tap
+# buffer and the trunk by count buffers, at the trunk's end
+proc ::clock_chain { tap count } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $tap]
+  lassign [$inst getLocation] x y
+  for { set i 0 } { $i < abs($count) } { incr i } {
+    set head [$inst findITerm A]
+    while { [regexp "^clock_delay_${tap}_\\d+\$" [[[[$head getNet] getFirstOutput] getInst] getName]] } {
+      set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+    }
+    set trunk [$head getNet]
+    $trunk setDoNotTouch 0
+    if { $count > 0 } {
+      set name clock_delay_${tap}_[incr ::clock_delays($tap)]
+      while { [$block findInst $name] ne "NULL" } {
+        set name clock_delay_${tap}_[incr ::clock_delays($tap)]
+      }
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_cell] $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      $head disconnect
+      $head connect $net
+      [$delay findITerm A] connect $trunk
+      [$delay findITerm Y] connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+    } elseif { [$head getInst] ne $inst } {
+      set delay [$head getInst]
+      set net [[$delay getFirstOutput] getNet]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          $iterm disconnect
+          $iterm connect $trunk
+        }
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+    }
+    $trunk setDoNotTouch 1
+  }
+}
+
+proc ::clock_chain_length { tap } {
+  set names [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+  return [llength [lsearch -all -regexp $names "^clock_delay_${tap}_\\d+\$"]]
+}
+
+# How far each tap's mean stands from its target in each corner (ps, late
+# positive)
+proc ::clock_offsets { taps } {
+  set offsets [dict create]
+  dict for { corner entries } [clock_balance $taps {slow fast}] {
+    dict for { tap entry } $entries {
+      dict set offsets $tap $corner [expr { [dict get $entry mean] - [dict get $entry target] }]
+    }
+  }
+  return $offsets
+}
+
+proc ::median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
 # A tap's mean may stand this far from its target, a little under the delay

@@ -200,16 +200,28 @@ for { set depth 1 } { $depth < [llength $levels] } { incr depth } {
   set nodes $next
 }
 
-# Stop pins onto the leaves
+# Stop pins onto the leaves, each through a buffer of its own beside the pin.
+# Hung straight on the leaf nets, whose branches each reach two stops some
+# 80 um apart, the stops' clock pins saw 63 to 93 ps of slew at SS on the
+# extracted row of run row-7, where the stop's views are written with a sharp
+# clock edge at the pin.
+set index 0
 foreach iterm $stop_pins node $nodes {
+  set pin_net [clock_buffer clock_leaf_$index [lindex $node 1] [lindex $node 0] $tap_row]
   $iterm disconnect
-  $iterm connect [lindex $node 1]
+  $iterm connect $pin_net
+  incr index
 }
 
 # Register taps. Every register left on the multiplexer's net joins the tap
 # of the stop it sits over. The row-end stages in the end channels, some 80 um
 # beyond the end stops' pins, get taps of their own beside those of the end
-# stops. Each tap is balanced to the stop's insertion delay after the tree.
+# stops, and so do the hub, the multiplexer and the reset synchronizer in the
+# centre region. On stop 3's tap the hub's flag registers were 7 of 24 flops,
+# and the flag paths into them read 103 to 119 ps of clock difference at SS,
+# against 41 to 84 ps for the stops' own north and south paths (clock report
+# of run row-7). Each tap is balanced to the stop's insertion delay after the
+# tree.
 #
 # Clock gates get taps of their own, one level up the trunk at the stops'
 # four-tap point, and drive their gates without a tree above them. A gated
@@ -239,6 +251,9 @@ foreach iterm [$clock_net getITerms] {
     if { abs([lindex $leaves $i] - $x) < abs([lindex $leaves $leaf] - $x) } { set leaf $i }
   }
   set end [expr { $x < $west_edge || $x > $east_edge ? "_end" : "" }]
+  if { [regexp {^(hub|clock_select|reset_synchronizer)/} [$inst getName]] } {
+    set end _centre
+  }
   dict lappend taps "$kind $leaf $end" $iterm
 }
 

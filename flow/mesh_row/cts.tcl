@@ -11,68 +11,6 @@ proc ::report_row_timing {} {
   report_tns -min
 }
 
-# Lengthen (count > 0) or shorten the chain of delay buffers between a tap
-# buffer and the trunk by count buffers, at the trunk's end
-proc ::clock_chain { tap count } {
-  set block [ord::get_db_block]
-  set inst [$block findInst $tap]
-  lassign [$inst getLocation] x y
-  for { set i 0 } { $i < abs($count) } { incr i } {
-    set head [$inst findITerm A]
-    while { [regexp "^clock_delay_${tap}_\\d+\$" [[[[$head getNet] getFirstOutput] getInst] getName]] } {
-      set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
-    }
-    set trunk [$head getNet]
-    $trunk setDoNotTouch 0
-    if { $count > 0 } {
-      set name clock_delay_${tap}_[incr ::clock_delays($tap)]
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_cell] $name]
-      set net [odb::dbNet_create $block $name]
-      $net setSigType CLOCK
-      $head disconnect
-      $head connect $net
-      [$delay findITerm A] connect $trunk
-      [$delay findITerm Y] connect $net
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-    } elseif { [$head getInst] ne $inst } {
-      set delay [$head getInst]
-      set net [[$delay getFirstOutput] getNet]
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isOutputSignal] } {
-          $iterm disconnect
-          $iterm connect $trunk
-        }
-      }
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $net
-    }
-    $trunk setDoNotTouch 1
-  }
-}
-
-proc ::clock_chain_length { tap } {
-  set names [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
-  return [llength [lsearch -all -regexp $names "^clock_delay_${tap}_\\d+\$"]]
-}
-
-# How far each tap's mean stands from its target in each corner (ps, late
-# positive)
-proc ::clock_offsets { taps } {
-  set offsets [dict create]
-  dict for { corner entries } [clock_balance $taps {slow fast}] {
-    dict for { tap entry } $entries {
-      dict set offsets $tap $corner [expr { [dict get $entry mean] - [dict get $entry target] }]
-    }
-  }
-  return $offsets
-}
-
-proc ::median { values } {
-  set values [lsort -real $values]
-  return [lindex $values [expr { [llength $values] / 2 }]]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set taps [clock_taps]
@@ -344,6 +282,14 @@ source $::env(ROW_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_row_timing
+
+# Repeaters on long wires
+# The starvation flags and throttles run up to 650 um between the stops and
+# the hub. The router took the longest of them onto M2 for 130 um behind one
+# BUFx3, which came to 0.3225 ns of slew at SS once extracted (run row-7),
+# while the estimate had held it 15% under the 0.32 ns limit. A repeater at
+# least every 80 um keeps such a wire clear of the limit on any layer.
+repair_design -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN)
 
 # Setup and hold
 # Every flit input of the row counts its minimum delay of 0 ps from the mean
