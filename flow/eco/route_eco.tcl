@@ -11,12 +11,8 @@
 # changed or moved loses its wire and is routed again, globally and then in
 # detail. It writes 5_route.odb and .sdc, which the ECO variant then finishes.
 
-#
-# The router can stop with DRT-1231, a pin without an access point, on a net
-# that the changes did not touch. The session then removes that net's wire as
-# well, writes 5_6_eco_retry.odb and fails; run again, it finds that database
-# and goes straight to detailed routing, since the router keeps its first view
-# of the wires within a session. The make rule allows three such retries.
+# On DRT-1231 the session writes 5_6_eco_retry.odb and fails, and the make
+# rule runs it again up to three times (route_retry.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set retry_db $::env(RESULTS_DIR)/5_6_eco_retry.odb
@@ -116,32 +112,8 @@ estimate_parasitics -global_routing
 eco_report "after the changes, every net estimated from global routing"
 }
 
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -verbose 1
-} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![string match "*DRT-1231*" $message] || $pins eq {}} {
-    error $message
-  }
-  foreach {-> pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 932 "ECO routing stopped on pin $pin, which has no net."
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "ECO: [$net getName] loses its wire, since pin $pin had no access point"
-  }
-  write_db $retry_db
-  utl::error FLW 933 "ECO routing stopped on DRT-1231; [file tail $retry_db] written for another session."
-}
-file delete $retry_db
+source [file join [file dirname [info script]] route_retry.tcl]
+eco_detailed_route $block $retry_db $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   utl::error FLW 931 "ECO routing left $violations violations."

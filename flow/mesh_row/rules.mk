@@ -9,6 +9,7 @@ MESH_ROW_BUILD := build/mesh_row
 MESH_ROW_STAMPS := $(MESH_ROW_BUILD)/stamps
 MESH_ROW_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/base
 MESH_ROW_REPORTS := $(MESH_ROW_BUILD)/reports/asap7/mesh_row/base
+MESH_ROW_ECO_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/eco
 MESH_ROW_VIEWS_DIR := build/mesh_stop_views
 MESH_ROW_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -39,7 +40,7 @@ define mesh_row_stamp
 endef
 
 .PHONY: mesh_row_force mesh_stop-views mesh_row-synth mesh_row-floorplan mesh_row-bumps mesh_row-place \
-  mesh_row-early mesh_row-image mesh_row-cts mesh_row-grt mesh_row-route mesh_row-final
+  mesh_row-early mesh_row-image mesh_row-cts mesh_row-grt mesh_row-route mesh_row-eco mesh_row-final
 
 # Stop views, one OpenROAD session a corner. The flow reads the slow and fast
 # ones, and sign-off the typical one as well.
@@ -167,7 +168,7 @@ $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
 # stayed there), and in run row-6 it came as early as the 8th iteration, at
 # 42 markers, and was killed at 38 GB. The markers left are listed until an
 # ECO mends them.
-MESH_ROW_ROUTE_ITERATIONS ?= 7
+MESH_ROW_ROUTE_ITERATIONS ?= 64
 mesh_row-route: $(MESH_ROW_BUILD)/route.odb
 
 MESH_ROW_ROUTE_ARGS = NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=$(MESH_ROW_ROUTE_ITERATIONS)
@@ -179,10 +180,41 @@ $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
 	$(MESH_ROW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(MESH_ROW_RESULTS)/5_route.odb $@
 
-# Metal fill, extraction, the final report and the GDS with the stop's merged in
+# Routing ECO on the routed row, in a variant of its own, before the final
+# stage adds its abutment wires and names: slew, hold and setup repair on
+# extracted parasitics, and the nets with a router marker routed again. A
+# stop on a pin without an access point is routed again in a new session.
+MESH_ROW_ECO_HOLD_MARGIN ?= 5
+MESH_ROW_ECO_SETUP_MARGIN ?= 5
+mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
+
+MESH_ROW_ECO_ARGS = FLOW_VARIANT=eco NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN)
+$(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) constraints/mesh_row/flow.sdc \
+    $(addprefix flow/mesh_row/,route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
+      global_route_done.tcl) \
+    flow/eco/route_retry.tcl \
+    mesh_row_force
+	$(call mesh_row_stamp,,$(MESH_ROW_ECO_ARGS))
+
+$(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_STAMPS)/eco.sha
+	@mkdir -p $(MESH_ROW_ECO_RESULTS)
+	cp $(MESH_ROW_RESULTS)/5_route.odb $(MESH_ROW_ECO_RESULTS)/5_3_routed.odb
+	cp $(MESH_ROW_RESULTS)/5_route.sdc $(MESH_ROW_ECO_RESULTS)/5_3_routed.sdc
+	rm -f $(MESH_ROW_ECO_RESULTS)/5_6_eco_retry.odb
+	for attempt in 0 1 2 3; do \
+	  $(MESH_ROW_ORFS) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt ECO_MARKERS=$(CURDIR)/$(MESH_ROW_REPORTS)/5_route_drc.rpt && break; \
+	  test -f $(MESH_ROW_ECO_RESULTS)/5_6_eco_retry.odb || exit 1; \
+	  test $$attempt -lt 3 || exit 1; \
+	done
+	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
+
+# Metal fill, extraction, the final report and the GDS with the stop's merged
+# in, on the repaired row
 mesh_row-final: $(MESH_ROW_BUILD)/final.gds
 
-$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) \
+$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/eco.odb $(MESH_ROW_CONFIG) \
     $(addprefix flow/mesh_row/,layer_rc.tcl net_names.tcl abutment_wires.tcl final_report_setup.tcl) \
     $(MESH_ROW_VIEWS_DIR)/mesh_stop.gds mesh_row_force
 	$(call mesh_row_stamp,)
@@ -190,9 +222,9 @@ $(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) \
 # The hook before the final report sets the layers' resistance and renames the
 # nets that share a name with an instance; it is given here, with its stage
 $(MESH_ROW_BUILD)/final.gds: $(MESH_ROW_STAMPS)/final.sha
-	$(MESH_ROW_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/mesh_row/final_report_setup.tcl do-finish
-	$(MESH_ROW_ORFS) do-gds
-	cp $(MESH_ROW_RESULTS)/6_final.gds $@
+	$(MESH_ROW_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/mesh_row/final_report_setup.tcl do-finish
+	$(MESH_ROW_ORFS) FLOW_VARIANT=eco do-gds
+	cp $(MESH_ROW_ECO_RESULTS)/6_final.gds $@
 
 # Picture of the placed row for the run records
 MESH_ROW_PICTURE ?= runs/mesh_row-placed.png
@@ -208,4 +240,4 @@ mesh_row-image: $(MESH_ROW_BUILD)/placed.odb flow/mesh_row/row_image.tcl
 # Floorplan targets of the finished row: abutment, channels and SLVT share
 .PHONY: mesh_row-check-floorplan
 mesh_row-check-floorplan: $(MESH_ROW_BUILD)/final.gds
-	ROW_ODB=$(MESH_ROW_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/check_row_floorplan.tcl
+	ROW_ODB=$(MESH_ROW_ECO_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/check_row_floorplan.tcl

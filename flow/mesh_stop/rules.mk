@@ -29,6 +29,7 @@ MESH_STOP_CTS_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/cts_setup.tcl flow/mes
 MESH_STOP_GRT_INPUTS = $(MESH_STOP_CONFIG)
 MESH_STOP_ROUTE_INPUTS = $(MESH_STOP_CONFIG)
 MESH_STOP_ECO_INPUTS = $(MESH_STOP_CONFIG) flow/eco/vt_swap_eco.tcl flow/eco/apply_eco.tcl flow/eco/route_eco.tcl \
+	flow/eco/route_retry.tcl \
 	constraints/mesh_stop/flow.sdc \
 	constraints/mesh_stop/ports.sdc
 MESH_STOP_FINAL_INPUTS = $(MESH_STOP_CONFIG)

@@ -1,0 +1,191 @@
+# Row ECO on the routed row, ahead of the final stage
+#
+# Run in the ECO variant, whose results hold the routed row as 5_3_routed.odb.
+# It repairs slew, hold and setup on extracted parasitics, legalizes only the
+# new and resized cells, and routes again every net whose pins changed or
+# moved and every net that the first detailed route left a marker on. The
+# final stage then adds its abutment wires and names to the repaired row.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ROW_FLOW_DIR)/../eco/route_retry.tcl
+set retry_db $::env(RESULTS_DIR)/5_6_eco_retry.odb
+set retry [file exists $retry_db]
+if { $retry } {
+  load_design 5_6_eco_retry.odb 5_3_routed.sdc
+} else {
+  load_design 5_3_routed.odb 5_3_routed.sdc
+}
+set block [ord::get_db_block]
+
+if { !$retry } {
+  set ::clock_tree_built 1
+  source $::env(ROW_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+
+  # Nets named after their driver get names of their own first, or the SPEF
+  # reader takes their nodes for the driver's pins and drops the tap nets'
+  # parasitics
+  source $::env(ROW_FLOW_DIR)/net_names.tcl
+
+  # Extracted parasitics, one rule set for both corners
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+
+  proc eco_report { label } {
+    puts "ECO $label"
+    report_worst_slack -max -digits 2
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 2
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  eco_report "before the repairs"
+
+  # Each net's pins, and each cell's master, to find what changed
+  proc net_signature { net } {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]"
+    }
+    return [lsort $pins]
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } { continue }
+    set before([$net getName]) [net_signature $net]
+  }
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  source $::env(ROW_FLOW_DIR)/global_route_setup.tcl
+  global_route -start_incremental
+
+  # Register taps on the extracted row
+  # The tree stage balanced each tap to its stop on estimated wires, and on
+  # the extracted row of run row-7 the clock report read up to 119 ps of
+  # clock difference between the stops' port registers and the row's. Each
+  # tap gets delay buffers added or taken off by its measured offset, to the
+  # count that leaves the smaller offset in the worse corner.
+  source $::env(ROW_FLOW_DIR)/clock_arrivals.tcl
+  set ::clock_delay_cell BUFx4_ASAP7_75t_L
+  set taps [clock_taps]
+  report_clock_balance [clock_balance $taps {slow fast}]
+  set sample [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
+    {^clock_delay_}] 0]
+  if { $sample eq "" } {
+    utl::error FLW 940 "No delay buffer in the tree to measure a step on."
+  }
+  foreach corner {slow fast} {
+    set step($corner) [expr { [clock_arrival [get_pins $sample/Y] $corner] - [clock_arrival [get_pins $sample/A] $corner] }]
+  }
+  puts [format "ECO: one delay buffer moves a tap by %.1f ps at SS and %.1f ps at FF" $step(slow) $step(fast)]
+  foreach inst [$block getInsts] {
+    if { [string match clock_delay_* [$inst getName]] } {
+      $inst setDoNotTouch 0
+    }
+  }
+  set trimmed 0
+  dict for { tap offset } [clock_offsets $taps] {
+    set slow [dict get $offset slow]
+    set fast [dict get $offset fast]
+    set best 0
+    set best_off [expr { max(abs($slow), abs($fast)) }]
+    set first [expr { -round($slow / $step(slow)) }]
+    foreach count [list [expr { $first - 1 }] $first [expr { $first + 1 }]] {
+      if { $count < -[clock_chain_length $tap] } { continue }
+      set off [expr { max(abs($slow + $count * $step(slow)), abs($fast + $count * $step(fast))) }]
+      if { $off < $best_off } {
+        set best $count
+        set best_off $off
+      }
+    }
+    if { $best } {
+      clock_chain $tap $best
+      incr trimmed
+      puts [format "ECO: %s %+d delay buffers, offset %+.1f / %+.1f ps at SS / FF" $tap $best $slow $fast]
+    }
+  }
+  puts "ECO: $trimmed register taps trimmed"
+
+  # Slew, hold with the kit's hold buffers as in the tree stage, then setup
+  # by sizing alone
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {sizeup} -skip_pin_swap
+
+  # Legalize only the new and resized cells
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst isFixed] || [[$inst getMaster] isBlock] } { continue }
+    if { [info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+    } else {
+      incr moved
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "ECO: $moved new or resized cells legalized"
+  foreach inst [$block getInsts] {
+    if { [string match clock_delay_* [$inst getName]] } {
+      $inst setDoNotTouch 1
+    }
+  }
+
+  # Nets with a marker from the first detailed route
+  set marked {}
+  set report [open $::env(ECO_MARKERS) r]
+  foreach { -> name } [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && $name ni $marked } {
+      lappend marked $name
+    }
+  }
+  close $report
+
+  # Nets whose pins changed or moved, and the marked ones, lose their wires
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } { continue }
+    set name [$net getName]
+    if { ![info exists before($name)] || $before($name) ne [net_signature $net] || $name in $marked } {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets routed again, [llength $marked] of them for a router marker"
+
+  global_route -end_incremental
+  source $::env(ROW_FLOW_DIR)/global_route_done.tcl
+  estimate_parasitics -global_routing
+  eco_report "after the repairs, every net estimated from global routing"
+}
+
+eco_detailed_route $block $retry_db $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+if { $violations > 0 } {
+  utl::error FLW 931 "ECO routing left $violations violations."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
