@@ -131,11 +131,11 @@ fi
 # The negative run: flop 100 of two chains of the level's own flops
 if [ -n "$fault" ]; then
   if [ $level = mesh_stop ]; then
-    tclsh tests/scan/scan_fault.tcl "$fault" "$stop_netlist" "$stop_report" 2 3 100 "$work/mesh_stop_fault.v" \
+    tclsh tests/cases/scan/scan_fault.tcl "$fault" "$stop_netlist" "$stop_report" 2 3 100 "$work/mesh_stop_fault.v" \
       || fail "could not make the faulty netlist"
     stop_netlist=$work/mesh_stop_fault.v
   else
-    tclsh tests/scan/scan_fault.tcl "$fault" "$netlist" "$report" 8 9 100 "$work/mesh_row_fault.v" \
+    tclsh tests/cases/scan/scan_fault.tcl "$fault" "$netlist" "$report" 8 9 100 "$work/mesh_row_fault.v" \
       || fail "could not make the faulty netlist"
     netlist=$work/mesh_row_fault.v
   fi
@@ -172,11 +172,11 @@ defines=()
 sim_netlists=()
 for index in "${!netlists[@]}"; do
   sim_netlist=$work/netlist_$index.v
-  python3 tests/scan/unclash_names.py "${netlists[$index]}" "$sim_netlist" > "$sim_netlist.log" 2>&1 \
+  python3 tests/cases/scan/unclash_names.py "${netlists[$index]}" "$sim_netlist" > "$sim_netlist.log" 2>&1 \
     || fail "renaming nets in ${netlists[$index]}, see $sim_netlist.log"
   sim_netlists+=("$sim_netlist")
 done
-sources=("$work/cells.v" tests/scan/icg_cells.sv "${sim_netlists[@]}" tests/scan/scan_shift_tb.sv)
+sources=("$work/cells.v" tests/cases/scan/icg_cells.sv "${sim_netlists[@]}" tests/cases/scan/scan_shift_tb.sv)
 if [ $simulator = verilator ]; then
   rm -rf "$work/verilator"
   timeout 3600 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -144,6 +144,6 @@ to_ns = "power_to_ns"
 
 # Our own four-state reset check must see a control register that lost its reset
 [[fault]]
-patch = "tests/faults/xcheck_lost_discard_reset.patch"
+patch = "tests/cases/faults/xcheck_lost_discard_reset.patch"
 command = "scripts/xcheck.sh"
 says = "XCHECK FAIL"
