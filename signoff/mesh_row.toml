@@ -5,8 +5,8 @@ patience = 6
 
 [files]
 synth = "build/mesh_row/results/asap7/mesh_row/base/1_2_yosys.v"
-odb = "build/mesh_row/results/asap7/mesh_row/base/6_final.odb"
-gds = "build/mesh_row/results/asap7/mesh_row/base/6_final.gds"
+odb = "build/mesh_row/results/asap7/mesh_row/eco/6_final.odb"
+gds = "build/mesh_row/results/asap7/mesh_row/eco/6_final.gds"
 
 [[macro]]
 name = "mesh_stop"
