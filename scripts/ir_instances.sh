@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 
 # The stop's final database is the one after its ECO, as sign-off reads it
 stop_base=build/mesh_stop/results/asap7/mesh_stop/eco
-row_base=build/mesh_row/results/asap7/mesh_row/base
+row_base=build/mesh_row/results/asap7/mesh_row/eco
 stop_odb=${IR_STOP_ODB:-$stop_base/6_final.odb}
 row_odb=${IR_ROW_ODB:-$row_base/6_final.odb}
 # An empty SPEF setting estimates the wires from placement
