@@ -401,6 +401,18 @@ channel over a stop (160.7 um by 8.4 um of rows) is about 15% full.
 
 Row signals may use M7. M8 and M9 carry only power.
 
+The stops' abstract obstructs M1 to M6 but says nothing of V6, so the router may drop a V6 via from an M7 track
+that runs over a stop's edge. In run row-7 it did so twice at stop 7's east edge, and the vias' M6 pads shorted
+the stop's supply straps, which run to its edges. Once the grid is built, ``flow/mesh_row/stop_edges.tcl``
+obstructs V6 over every stop and 0.2 um around it, which keeps any V6 pad and its spacing outside the stops and
+leaves M7 open for the crossings. The row's floorplan check reads every routed row net and fails on any M6 wire
+or V6 pad inside a stop (seen failing on run row-7's database: the two nets of the shorts).
+
+The outline at RTL freeze is a goal of sign-off for both levels. The stop may cover at most 6,509 um2, its
+160.704 x 40.500 um outline. The row may cover at most 78,991 um2, which is eight such stops in a line with a
+10 um channel on every side, (8 x 160.704 + 20) x (40.5 + 20) um. The row's own outline of 1,296.000 x
+57.780 um is 74,883 um2.
+
 Clocking
 --------
 
@@ -427,13 +439,25 @@ Every path from the root to a stop pin is seven segments of 80.4 um (562 um) thr
 pins are clocked within 3.0 ps of each other at SS and 2.4 ps at FF (run row-4, placement estimates). Inside a
 stop, the stock tree builder serves the stop's registers from its pin.
 
-The row's own registers hang from 20 taps: over each stop, one for the boundary stages behind their clock gates
-and one for the ungated registers (valid, credit, ``ready``, the reset copy), and at stops 0 and 7 one of each for
-the row-end stages. The tree builder builds only below these taps. Ahead of each tap, a chain of LVT delay
+Each stop pin has a BUFx12 of its own beside it (``clock_leaf_N``). Without it the pins hung on the leaf nets,
+whose branches each reach two stops 80 um apart, and on the extracted row of run row-7 they saw 63 to 93 ps of
+slew at SS and 52 to 86 ps at FF. The stop's timing views are written with a sharp edge at the pin, so the
+stops' own trees ran later in place than the views said, and by a different amount in each stop.
+
+The row's own registers hang from 22 taps: over each stop, one for the boundary stages behind their clock gates
+and one for the ungated registers (valid, credit, ``ready``, the reset copy), at stops 0 and 7 one of each for
+the row-end stages, and two for the hub, the multiplexer and the reset synchronizer in the centre region, so
+that the hub's flag registers are not a minority of a stop's tap. The tree builder builds only below these taps. Ahead of each tap, a chain of LVT delay
 buffers brings its registers to the arrival at its stop's pin plus the stop's own insertion delay, which is read
 from the stop's timing view (233 ps at SS, 138 ps at FF for the routed stop of run stop-5). The chains are sized
 at SS from the measured arrivals, and each tap's buffer drive is then trimmed against the worse corner. In run
 row-4 every tap's mean lies within 4.0 ps of its target at SS and 3.7 ps at FF.
+
+Those estimates do not hold once the row is routed: on the extracted row of run row-7 the ungated taps stood 11 to
+25 ps before their targets at SS and the gated ones from 27 ps before to 12 ps after. The routing ECO
+(``flow/mesh_row/route_eco.tcl``) therefore measures every tap on the extracted row and adds or takes off whole
+delay buffers, one of which moves a tap by about 24 ps at SS and 14 ps at FF, to the count that leaves the
+smaller offset in the worse corner. It then repairs hold and setup against the new arrivals.
 
 The trunk nets carry a non-default rule of double spacing at the layer's own width, since a double width is no
 legal wire on ASAP7 (run row-5: 60 router markers and 96 width and bend errors in the deck). Every clock net is
@@ -555,14 +579,19 @@ placed row of run row-3 with the routed stop of run stop-4, found 1.98% at worst
      - vertical
      - straps over the stops that land on the stops' M6 supply pins, and on the channels' grid. The via stacks
        from the channels' M2 rails up to M7, like the M6 to M7 vias over the stops, are drawn at a cut pitch of
-       0.078 um: at pdngen's default the V6 cuts stand under the deck's 45 nm spacing (run row-5: 55,897 markers)
+       0.078 um: at pdngen's default the V6 cuts stand under the deck's 45 nm spacing (run row-5: 55,897 markers).
+       They have two columns of cuts, not the seven that fill a strap, so that each pad on M3 and M5 closes about
+       4 vertical tracks instead of 14 (run row-7 left 12 spacing markers between signal wires and those pads)
    * - M6, M5
      - horizontal, vertical
      - a stop's own straps, carrying current down to the rows. Their pitch over the crossbar is set from the
        stop's drop budget and the tracks that the five buses need (to be measured at the first power run).
    * - M1, M2
      - horizontal
-     - cell rails, in the stops and in the channels
+     - cell rails, in the stops and in the channels. In the channels pdngen joins the two by one via array the
+       length of the rail, up to 36,000 cuts, which the detailed router loads whole into every worker that
+       touches it. ``flow/mesh_row/rail_vias.tcl`` cuts each array into pieces of at most 128 cuts on the same
+       positions
 
 The limit is 3% per rail at 1.25 times power-virus power. Static drop scales with current, so the limit at the
 power-virus power itself is 3% / 1.25 = 2.4%, which we share between the two levels.
@@ -700,6 +729,38 @@ Scan ports
 
 The row's own ports have the specification's external delays, input and output alike, with a minimum of 0 ps.
 They are 500 ps on the north and south links, 320 ps on the local ports and 410 ps at the row ends.
+
+Margins
+~~~~~~~
+
+Each level is signed off at 0 ps of slack or more. The margins lie in the constraints, on top of the 5% early
+and late derates on every cell and net, so that they are counted once and in the same way at both levels.
+
+.. list-table:: Margins at sign-off
+   :header-rows: 1
+
+   * - class
+     - margin
+     - reason
+   * - setup, SS
+     - 27 ps of clock uncertainty
+     - the specification's setup uncertainty, on every path at both levels
+   * - hold, FF
+     - 8 ps of clock uncertainty
+     - the specification's hold uncertainty, on every path at both levels
+   * - flat timing
+     - the same uncertainties, on the flat row
+     - the stops' views carry no on-chip variation inside a stop, so flat timing is the check of the stops'
+       own paths in place (in run row-7 their worst was +6.1 ps of setup and +2.4 ps of hold)
+   * - slew
+     - the flow repairs to 15% under the 0.32 ns limit, and the row adds a repeater at least every 80 um
+     - the estimate before routing read the longest hub wire 18% low (run row-7)
+   * - static IR
+     - none beyond the specification's limits
+     - the loads are already 1.25 times the power-virus power
+
+The row's flow repairs hold on the scan inputs against 20 ps more than sign-off, since the views leave out the
+stops' own on-chip variation and flat timing of run row-7 read those inputs 8.5 ps short at FF.
 
 Latencies
 ---------
