@@ -441,8 +441,8 @@ stop, the stock tree builder serves the stop's registers from its pin.
 
 Each stop pin has a BUFx12 of its own beside it (``clock_leaf_N``). Without it the pins hung on the leaf nets,
 whose branches each reach two stops 80 um apart, and on the extracted row of run row-7 they saw 63 to 93 ps of
-slew at SS and 52 to 86 ps at FF. The stop's timing views are written with a sharp edge at the pin, so the
-stops' own trees ran later in place than the views said, and by a different amount in each stop.
+slew at SS and 52 to 86 ps at FF. The stop's timing views are written with a sharp edge at the pin, so in place
+each stop's own tree saw a slower edge than its view assumes, and a different one in each stop.
 
 The row's own registers hang from 22 taps: over each stop, one for the boundary stages behind their clock gates
 and one for the ungated registers (valid, credit, ``ready``, the reset copy), at stops 0 and 7 one of each for
