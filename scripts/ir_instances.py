@@ -160,6 +160,17 @@ def read_rows(path):
         return list(csv.DictReader(handle))
 
 
+def cell_names(path):
+    """Each cell's own name, keyed by the name by id that the analysis uses."""
+    names = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            number, name = line.rstrip("\n").split(",", 1)
+            names["c" + number] = name
+    return names
+
+
 def node_voltages(path):
     """Voltage of each instance's supply node, from analyze_power_grid -voltage_file."""
     voltages = {}
@@ -222,8 +233,13 @@ def report(out_dir, supply, limit_pct, scale, instances):
     taps = read_rows(os.path.join(out_dir, "row", "taps.csv"))
     stop_size = read_rows(os.path.join(out_dir, "row", "stops.csv"))
     sizes = {row["instance"]: (float(row["width_um"]), float(row["height_um"])) for row in stop_size}
+    origins = {row["instance"]: (float(row["x_um"]), float(row["y_um"])) for row in stop_size}
+    stop_names = cell_names(os.path.join(out_dir, "stop", "names.csv"))
+    row_names = cell_names(os.path.join(out_dir, "row", "names.csv"))
     summary = []
     failed = []
+    # instance: {net: (drop, cell, x, y)}, the worst point in row coordinates
+    worst_points = {}
 
     row_voltages = {}
     for net in ("VDD", "VSS"):
@@ -236,6 +252,7 @@ def report(out_dir, supply, limit_pct, scale, instances):
         if instance not in sizes:
             raise SystemExit("%s is not a stop instance of the row" % instance)
         width, height = sizes[instance]
+        x0, y0 = origins[instance]
         cells = {}
         for net in ("VDD", "VSS"):
             stop = node_voltages(os.path.join(out_dir, "stop", "%s_%s.voltage.csv" % (instance, net)))
@@ -254,6 +271,7 @@ def report(out_dir, supply, limit_pct, scale, instances):
             row_worst = max(point[2] for point in points)
             stop_worst = 0.0
             sum_worst = 0.0
+            worst_cell = None
             for cell, (x, y, voltage) in stop.items():
                 stop_drop = drop(net, voltage)
                 if math.isnan(stop_drop):
@@ -262,10 +280,14 @@ def report(out_dir, supply, limit_pct, scale, instances):
                 total = stop_drop + nearest[2]
                 cells.setdefault(cell, {"x": x, "y": y})[net] = (stop_drop, nearest[2], total)
                 stop_worst = max(stop_worst, stop_drop)
-                sum_worst = max(sum_worst, total)
+                if worst_cell is None or total > sum_worst:
+                    sum_worst = total
+                    worst_cell = cell
             verdict = "PASS" if sum_worst <= limit_v else "FAIL"
             if verdict == "FAIL":
                 failed.append("%s %s" % (instance, net))
+            worst_points.setdefault(instance, {})[net] = (sum_worst, stop_names.get(worst_cell, worst_cell),
+                                                          x0 + stop[worst_cell][0], y0 + stop[worst_cell][1])
             summary.append({"instance": instance, "rail": net,
                             "stop_pct": 100 * stop_worst / supply, "row_at_pins_pct": 100 * row_worst / supply,
                             "sum_pct": 100 * sum_worst / supply,
@@ -275,12 +297,15 @@ def report(out_dir, supply, limit_pct, scale, instances):
                      [(cell["x"], cell["y"], cell[net][2]) for cell in cells.values() if net in cell],
                      width, height, limit_v, 1.0, 1.0, 6)
 
+        # Map in row coordinates, by the cells' own names
         with open(os.path.join(maps, "%s.csv" % instance), "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["cell", "x_um", "y_um", "vdd_stop_mv", "vdd_row_mv", "vdd_mv",
                              "vss_stop_mv", "vss_row_mv", "vss_mv"])
             for cell, values in sorted(cells.items()):
-                writer.writerow([cell, "%.3f" % values["x"], "%.3f" % values["y"]] +
+                if cell not in stop_names:
+                    raise SystemExit("%s: no name for %s" % (instance, cell))
+                writer.writerow([stop_names[cell], "%.3f" % (x0 + values["x"]), "%.3f" % (y0 + values["y"])] +
                                 ["%.4f" % (1e3 * value) for net in ("VDD", "VSS") for value in values[net]])
 
     # The row's own cells
@@ -291,7 +316,11 @@ def report(out_dir, supply, limit_pct, scale, instances):
             raise SystemExit("no row cells in the row's %s analysis" % net)
         tap_points = [(x, y, drop(net, voltage)) for name, (x, y, voltage) in row_voltages[net].items()
                       if name.startswith("ir_tap_")]
-        worst = max(point[2] for point in own)
+        worst_cell = max((name for name in row_voltages[net] if not name.startswith("ir_tap_")),
+                         key=lambda name: drop(net, row_voltages[net][name][2]))
+        x, y, voltage = row_voltages[net][worst_cell]
+        worst = drop(net, voltage)
+        worst_points.setdefault("row cells", {})[net] = (worst, row_names.get(worst_cell, worst_cell), x, y)
         verdict = "PASS" if worst <= limit_v else "FAIL"
         if verdict == "FAIL":
             failed.append("row %s" % net)
@@ -301,6 +330,18 @@ def report(out_dir, supply, limit_pct, scale, instances):
         die = read_rows(os.path.join(out_dir, "row", "die.csv"))[0]
         drop_map(os.path.join(maps, "row_%s.png" % net), own + tap_points, float(die["width_um"]),
                  float(die["height_um"]), limit_v, 2.0, 0.5, 2)
+
+    own_cells = sorted(set(row_voltages["VDD"]) & set(row_voltages["VSS"]))
+    with open(os.path.join(maps, "row.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["cell", "x_um", "y_um", "vdd_mv", "vss_mv"])
+        for cell in own_cells:
+            if cell not in row_names:
+                raise SystemExit("row: no name for %s" % cell)
+            x, y, voltage = row_voltages["VDD"][cell]
+            writer.writerow([row_names[cell], "%.3f" % x, "%.3f" % y,
+                             "%.4f" % (1e3 * drop("VDD", voltage)),
+                             "%.4f" % (1e3 * drop("VSS", row_voltages["VSS"][cell][2]))])
 
     with open(os.path.join(out_dir, "summary.csv"), "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(summary[0].keys()))
@@ -323,8 +364,39 @@ def report(out_dir, supply, limit_pct, scale, instances):
                                                    shown(row["row_at_pins_pct"], 11), shown(row["sum_pct"], 8),
                                                    shown(row["stop_plus_row_pct"], 11), row["limit_pct"],
                                                    row["verdict"]))
+
+    # Worst point of each map, written last, so that it stands only for a finished report
+    verdicts = {}
+    for row in summary:
+        verdicts.setdefault(row["instance"], []).append(row["verdict"])
+    table = []
+    for name in list(instances) + ["row cells"]:
+        points = worst_points[name]
+        verdict = "PASS" if verdicts[name] == ["PASS", "PASS"] else "FAIL"
+        table.append([name] + [item for net in ("VDD", "VSS") for item in (
+            "%.3f" % (100 * points[net][0] / supply), "%.2f" % (1e3 * points[net][0]),
+            "%.3f" % points[net][2], "%.3f" % points[net][3], points[net][1])] + ["%.2f" % limit_pct, verdict])
+    lines = ["Worst static drop at %s times power-virus power, %.3f V, the row's drop at each stop's pins added"
+             % (scale, supply),
+             "Locations in um from the row's south-west corner; limit %.2f%% (%.1f mV) per rail"
+             % (limit_pct, 1e3 * limit_v),
+             "",
+             "%-10s %7s %21s %7s %21s  %s" % ("instance", "VDD %", "VDD at x, y (um)", "VSS %", "VSS at x, y (um)",
+                                             "verdict")]
+    for row in table:
+        lines.append("%-10s %7s %21s %7s %21s  %s" % (row[0], row[1], "%s, %s" % (row[3], row[4]), row[6],
+                                                       "%s, %s" % (row[8], row[9]), row[12]))
+    print("")
+    print("\n".join(lines))
     if failed:
         print("Over the limit: %s" % ", ".join(failed))
+    with open(os.path.join(out_dir, "worst.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(out_dir, "worst.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "vdd_pct", "vdd_mv", "vdd_x_um", "vdd_y_um", "vdd_cell",
+                         "vss_pct", "vss_mv", "vss_x_um", "vss_y_um", "vss_cell", "limit_pct", "verdict"])
+        writer.writerows(table)
     return not failed
 
 

@@ -16,6 +16,8 @@ stop_lib=${IR_STOP_LIB:-build/mesh_stop_views/mesh_stop_typical.lib}
 out=${IR_OUT:-build/ir_instances}
 scale=${IR_SCALE:-1.25}
 limit=${IR_LIMIT_PCT:-3.0}
+threads=${IR_THREADS:-4}
+handoff=${IR_HANDOFF:-}
 instances="stop0 stop1 stop2 stop3 stop4 stop5 stop6 stop7"
 
 fail() {
@@ -38,7 +40,7 @@ step() {
 }
 
 openroad_step() {
-  env "$@" openroad -no_init -threads 4 -exit scripts/ir_instances.tcl
+  env "$@" openroad -no_init -threads $threads -exit scripts/ir_instances.tcl
 }
 
 mkdir -p "$out/logs" "$out/sim"
@@ -85,7 +87,7 @@ else
     echo "== build: netlists and bench unchanged, simulation reused"
   else
     rm -rf $sim/obj $sim/build.key $sim/activity.key
-    step build verilator --binary --timing -j 4 --x-initial unique --x-assign unique --trace-saif \
+    step build verilator --binary --timing -j $threads --x-initial unique --x-assign unique --trace-saif \
       -Wno-fatal -Wno-lint -Wno-style --top-module ir_activity -Mdir $sim/obj -o ir_sim -f $sim/files.f
     echo $key >$sim/build.key
   fi
@@ -110,7 +112,8 @@ else
   fi
 fi
 
-rm -rf "$out/power" "$out/stop" "$out/row" "$out/maps" "$out/summary.csv" "$out/report.txt"
+rm -rf "$out/power" "$out/stop" "$out/row" "$out/maps" "$out/summary.csv" "$out/report.txt" "$out/worst.csv" \
+  "$out/worst.txt"
 
 # Power of every cell, stop by stop and the row's own
 scopes=$(for name in $instances; do echo "$name ir_activity/bench/dut/$name"; done)
@@ -132,9 +135,16 @@ step ir_row openroad_step IR_STEP=row IR_OUT=$out/row IR_ODB=$row_odb IR_POWER_D
 # Table, maps and verdict
 python3 scripts/ir_instances.py report $out $supply $limit $scale $instances | tee $out/report.txt
 status=${PIPESTATUS[0]}
-if [ $status -eq 0 ]; then
-  echo "IR INSTANCES PASS" | tee -a $out/report.txt
-else
-  echo "IR INSTANCES FAIL" | tee -a $out/report.txt
-  exit 1
+verdict=PASS
+[ $status -eq 0 ] || verdict=FAIL
+echo "IR INSTANCES $verdict" | tee -a $out/report.txt
+
+# Hand-off copy. It is written over the limit too, since its table carries
+# the verdict, but never from a report that stopped short of the table.
+if [ -n "$handoff" ] && [ -s $out/worst.csv ]; then
+  mkdir -p "$handoff"
+  cp $out/worst.csv $out/worst.txt $out/summary.csv $out/report.txt $out/maps/*.csv $out/maps/*.png "$handoff"/ ||
+    fail "Cannot write the maps into $handoff"
+  echo "Maps and worst figures written to $handoff"
 fi
+[ $verdict = PASS ]

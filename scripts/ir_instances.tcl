@@ -17,6 +17,18 @@ proc name_cells_by_id { block } {
   }
 }
 
+# Each cell's own name against the name by id, for the maps
+proc write_cell_names { block path } {
+  set handle [open $path w]
+  puts $handle "id,name"
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      puts $handle "[$inst getId],[$inst getName]"
+    }
+  }
+  close $handle
+}
+
 # Cells added after the grid (the clock tree, hold buffers) may not be on the supply nets yet
 proc connect_supplies { block } {
   set open 0
@@ -140,6 +152,7 @@ switch $step {
     read_db $::env(IR_ODB)
     set block [ord::get_db_block]
     connect_supplies $block
+    write_cell_names $block $out/names.csv
     name_cells_by_id $block
     set scale $::env(IR_SCALE)
     set supply $::env(IR_SUPPLY)
@@ -211,6 +224,7 @@ switch $step {
     set tech [ord::get_db_tech]
     set block [ord::get_db_block]
     connect_supplies $block
+    write_cell_names $block $out/names.csv
     name_cells_by_id $block
     set scale $::env(IR_SCALE)
     set supply $::env(IR_SUPPLY)
@@ -224,10 +238,12 @@ switch $step {
       $layer setResistance [expr { $resistance * [$layer getWidth] / double([$tech getDbUnitsPerMicron]) }]
     }
 
-    # Fault runs take one strap, with its vias and pin, out of the grid
+    # Fault runs take one bump's straps, with their vias and pins, out of the grid. A bump
+    # lands on three M9 straps within its 10 um pad, so every shape within 5 um of its site goes.
     if { [info exists ::env(IR_REMOVE_STRAP)] } {
       lassign $::env(IR_REMOVE_STRAP) layer_name net_name x
-      set x [ord::microns_to_dbu $x]
+      set low [ord::microns_to_dbu [expr { $x - 5.0 }]]
+      set high [ord::microns_to_dbu [expr { $x + 5.0 }]]
       set removed 0
       foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -240,7 +256,7 @@ switch $step {
           } else {
             set layers [list [[$box getTechLayer] getName]]
           }
-          if { $layer_name in $layers && [$box xMin] <= $x && $x <= [$box xMax] } {
+          if { $layer_name in $layers && [$box xMax] >= $low && [$box xMin] <= $high } {
             odb::dbSBox_destroy $box
             incr removed
           }
@@ -249,7 +265,7 @@ switch $step {
       foreach bterm [[$block findNet $net_name] getBTerms] {
         foreach bpin [$bterm getBPins] {
           foreach box [$bpin getBoxes] {
-            if { [[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $x && $x <= [$box xMax] } {
+            if { [[$box getTechLayer] getName] eq $layer_name && [$box xMax] >= $low && [$box xMin] <= $high } {
               odb::dbBPin_destroy $bpin
               incr removed
               break
@@ -257,7 +273,7 @@ switch $step {
           }
         }
       }
-      puts "Fault: $removed $layer_name shapes, vias and pins of $net_name at x = [ord::dbu_to_microns $x] um removed"
+      puts "Fault: $removed $layer_name shapes, vias and pins of $net_name within 5 um of x = $x um removed"
     }
 
     # Tap cells, one M6 pin each on VDD or on VSS. They come from a LEF, so that the timing

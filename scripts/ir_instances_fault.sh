@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Negative run of the per-instance IR check: the M9 VDD strap under the bump at x = 1225 um is taken
+# Negative run of the per-instance IR check: the M9 VDD straps under the bump at x = 1225 um are taken
 # out, so stop7's VDD must fail. It reuses the activity of a finished run of scripts/ir_instances.sh.
 set -uo pipefail
 cd "$(dirname "$0")/.."
