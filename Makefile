@@ -12,10 +12,12 @@ help:
 	@echo "make mesh_stop-place, mesh_row-place, ...   flow stages per level"
 	@echo "make signoff       every level from a clean checkout to GDS and sign-off"
 	@echo "make handoff       hand-off views of the routed row into build/handoff"
+	@echo "make cell-classes  routed cells of both levels by class, and what takes the hold buffers"
 
 include flow/mesh_stop/rules.mk
 include flow/mesh_row/rules.mk
 include flow/mesh_row/handoff.mk
+include flow/cell_classes.mk
 
 ci:
 	scripts/ci.sh
