@@ -1,10 +1,11 @@
 # Row ECO on the routed row, ahead of the final stage
 #
-# Run in the ECO variant, whose results hold the routed row as 5_3_routed.odb.
-# It repairs slew, hold and setup on extracted parasitics, legalizes only the
-# new and resized cells, and routes again every net whose pins changed or
-# moved and every net that the first detailed route left a marker on. The
-# final stage then adds its abutment wires and names to the repaired row.
+# Run in the ECO variant after eco_extract.tcl, whose renamed routed row
+# (5_4_renamed.odb) and SPEF it reads. It trims the register taps, repairs
+# slew, hold and setup, legalizes only the new and resized cells, and routes
+# again every net whose pins changed or moved and every net that the first
+# detailed route left a marker on. The final stage then adds its abutment
+# wires and names to the repaired row.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ROW_FLOW_DIR)/../eco/route_retry.tcl
@@ -13,7 +14,7 @@ set retry [file exists $retry_db]
 if { $retry } {
   load_design 5_6_eco_retry.odb 5_3_routed.sdc
 } else {
-  load_design 5_3_routed.odb 5_3_routed.sdc
+  load_design 5_4_renamed.odb 5_3_routed.sdc
 }
 set block [ord::get_db_block]
 
@@ -22,17 +23,9 @@ if { !$retry } {
   source $::env(ROW_FLOW_SDC)
   set_propagated_clock [all_clocks]
 
-  # Nets named after their driver get names of their own first, or the SPEF
-  # reader takes their nodes for the driver's pins and drops the tap nets'
-  # parasitics
-  source $::env(ROW_FLOW_DIR)/net_names.tcl
-
   # Extracted parasitics, one rule set for both corners
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
   }
 
   proc eco_report { label } {

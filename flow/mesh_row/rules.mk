@@ -191,7 +191,7 @@ mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
 MESH_ROW_ECO_ARGS = FLOW_VARIANT=eco NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN)
 $(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) constraints/mesh_row/flow.sdc \
-    $(addprefix flow/mesh_row/,route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
+    $(addprefix flow/mesh_row/,eco_extract.tcl route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
       global_route_done.tcl) \
     flow/eco/route_retry.tcl \
     mesh_row_force
@@ -202,6 +202,8 @@ $(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_STAMPS)/eco.sha
 	cp $(MESH_ROW_RESULTS)/5_route.odb $(MESH_ROW_ECO_RESULTS)/5_3_routed.odb
 	cp $(MESH_ROW_RESULTS)/5_route.sdc $(MESH_ROW_ECO_RESULTS)/5_3_routed.sdc
 	rm -f $(MESH_ROW_ECO_RESULTS)/5_6_eco_retry.odb
+	$(MESH_ROW_ORFS) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract
 	for attempt in 0 1 2 3; do \
 	  $(MESH_ROW_ORFS) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt ECO_MARKERS=$(CURDIR)/$(MESH_ROW_REPORTS)/5_route_drc.rpt && break; \
