@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan of the mesh row was reviewed twice against the requirements, each time by working concrete cases through
-it. Every finding below is a case that failed under the plan as it then stood. Each has been fixed in the plan
-or in the interface specification, and each row names the testbench run or flow report that shows the fix. A
-later fix that replaces an earlier one is noted in the earlier row.
+it, and parts of it again where layout showed a fault. Every finding below is a case that failed under the plan
+as it then stood. Each has been fixed in the plan or in the interface specification, and each row names the
+testbench run or flow report that shows the fix, or says that the design does not carry it yet. A later fix that
+replaces an earlier one is noted in the earlier row.
 
 First review of the plan
 ------------------------
@@ -211,3 +212,51 @@ led to was checked the same way, against the cases of the first review and the p
        get 200 ps and the far side's register-to-pin 740 ps. The link rules are unchanged: the change only holds
        a flit in its bank, not in its egress entry, while the partner is in reset.
      - run stop-3 (placed setup -28 ps); bench runs ``reset_partner`` and ``reset_row``
+
+Local inputs after layout
+-------------------------
+
+Flat timing of the routed row (run row-7) read setup 1.9 ps short at SS on three local inputs, with their hold
+at FF met only by the stop's own padding. The plan named three ways out: a wider stop window, a register at each
+local pin of the row, or a shorter local input path in the stop. A reviewer who had no part in the plan worked
+them through against the requirements, the plan and the interface specification, with the measured paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - The stop's hold padding for its -36 ps local budget sits on the segment that the longest local path
+       shares with the short ones. On ``local_in_valid[2]`` into stop 2's ingress flit clock gates, two hold
+       buffers (63 ps at SS) stand ahead of the fanout, so the path to the gates' enable carries padding that
+       only the registers' short paths need.
+     - serious
+     - Pad past the fanout, on the branches to the registers. The clock gates are clocked ahead of the leaves
+       and need none. About 60 ps comes back at SS, and nothing that the ports show changes. Not yet built: it
+       needs the stop's hold repair reworked and the stop closed again.
+     - stop sign-off (setup SS, hold FF), ``scripts/flat_timing.sh`` on every local input
+   * - 21
+     - The stop's local budget (350 ps) is derived with no clock term, while the row's reference register and
+       the stop share only the root, as on the link ports that carry 56 ps of skew. The row delivers its local
+       inputs at about 382 ps, so the stop's own sign-off does not guard what flat timing checks. The derivation
+       also cites a 2 um south channel, which has been 8.64 um since run row-4.
+     - moderate
+     - Derive the stop's local input budget from the row-to-stop skew, about 395 ps, on the inputs that end at a
+       register or clock gate, and keep the -36 ps minimum. The ``local_out_ready`` to ``local_out_valid``
+       feedthrough keeps 350 ps each way, or its 182 ps inside would drop to 147 ps. The wider budget alone
+       fixes nothing: with the padding where it is, the stop has no 35 ps to spare on those paths.
+     - stop sign-off at the new budget, flat timing after the row's routing ECO
+   * - 22
+     - A register at each local pin meets every limit but spends the spare cycle: local to north or south and
+       back go from 3 to 4 cycles, the credit loop with the local agent from 3 to 5, the throttle shows at the
+       local pins in cycle 5 (limit 6). It adds 2,448 flops (+44% of the row's), about 880 um2 in the south
+       channel, and hold padding on every such pin, and it changes the frozen RTL and the interface's row
+       timing and reset tables.
+     - moderate
+     - Rejected, since rows 20 and 21 mend the window without touching the ports.
+     - not built

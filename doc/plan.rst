@@ -687,8 +687,8 @@ Credits and ready
    interface specification, Egress), so no long path starts at these pins.
 
 Local
-   The row's local pins have 320 ps outside the row. The port buffer and the 2 um of south channel (row-2) add
-   about 30 ps, so the stop's budget is 350 ps each way. ``local_out_ready`` reaches ``local_out_valid`` through
+   The row's local pins have 320 ps outside the row. The port buffer and the wire across the south channel add
+   about 30 ps, so the stop's budget was set at 350 ps each way (see below for the skew it left out). ``local_out_ready`` reaches ``local_out_valid`` through
    the send mask in the same cycle, which leaves 882 - 700 = 182 ps inside the stop, and at the row 882 - 640 =
    242 ps for the two port buffers and the stop.
 
@@ -703,12 +703,20 @@ Local
    short paths (run stop-7).
 
    The same variation costs setup as well. The budget's reference register sits 557 ps down the row's tree
-   at SS (sign-off's mean arrival in run row-7), and the timer gives a port path no common-path credit against it, so its late arrival (5% more)
-   launches the data while the stop's pin takes its early one (5% less). Global routing's estimate in run row-7
-   put the local inputs 31.8 ps short for that reason. On the extracted row, sign-off meets setup there, and
-   our flat timing reads -1.9 ps on three of them, so the local window is now narrow at both ends. A wider one
-   would need the stop to accept local inputs up to about 385 ps, which leaves it 497 ps inside, or a register
-   at each local pin of the row. Either changes the plan and needs the design review first.
+   at SS (sign-off's mean arrival in run row-7), and the timer gives a port path no common-path credit against
+   it, so its late arrival (5% more) launches the data while the stop's pin takes its early one (5% less). Global
+   routing's estimate in run row-7 put the local inputs 31.8 ps short for that reason, and our flat timing of
+   the routed row read -1.9 ps on three of them, so the local window is narrow at both ends.
+
+   The design review of this weakness (rows 20 to 22) found the cause inside the stop: its hold padding stands
+   ahead of the fanout, so the long path to the ingress clock gates' enable carries 63 ps at SS that only the
+   registers' short paths need. The fix keeps the -36 ps minimum and puts the padding on the branches to the
+   registers, which gives back about 60 ps at SS. The stop's local input budget then counts the row-to-stop
+   skew as the link budgets do. The row delivers its local inputs at about 382 ps (320 outside, 20 for the port
+   buffer and wire, and about 41 ps of skew that nothing credits), so the stop takes about 395 ps on the inputs
+   that end at a register or clock gate, 487 ps inside. The ``local_out_ready`` to ``local_out_valid``
+   feedthrough keeps 350 ps each way. A register at each local pin was rejected (row 22). The stop does not
+   carry this fix yet.
 
 Flag and throttle
    ``starve_flag`` runs from the stop's flag register to the hub's register at the row's centre, up to about
