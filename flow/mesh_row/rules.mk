@@ -161,13 +161,12 @@ $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
 	$(MESH_ROW_ORFS) $(MESH_ROW_GRT_ARGS) do-5_1_grt
 	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
 
-# Detailed routing at a fixed eight threads, and fill cells. The router stops
-# after 7 iterations, before its passes over the stubborn tiles: in run row-5
-# the first of those grew past 47 GB at eight threads and was killed for want
-# of memory (a first build had come to 19 markers by its 14th iteration and
-# stayed there), and in run row-6 it came as early as the 8th iteration, at
-# 42 markers, and was killed at 38 GB. The markers left are listed until an
-# ECO mends them.
+# Detailed routing at a fixed eight threads, to the router's own end, and fill
+# cells. In runs row-5 to row-7 the router's passes over stubborn tiles grew
+# past 38 GB at eight threads, and the route was stopped after 7 iterations
+# with markers left. With the rail via arrays cut into pieces and the causes
+# of those markers gone, run row-8 converged to none in 22 iterations at a
+# peak of 16.8 GB.
 MESH_ROW_ROUTE_ITERATIONS ?= 64
 mesh_row-route: $(MESH_ROW_BUILD)/route.odb
 
