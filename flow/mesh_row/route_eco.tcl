@@ -1,14 +1,20 @@
 # Row ECO on the routed row, ahead of the final stage
 #
-# Run in the ECO variant after eco_extract.tcl, whose renamed routed row
-# (5_4_renamed.odb) and SPEF it reads. It trims the register taps, repairs
-# slew, hold and setup, legalizes only the new and resized cells, and routes
-# again every net whose pins changed or moved and every net that the first
-# detailed route left a marker on. The final stage then adds its abutment
+# Run in an ECO variant after eco_extract.tcl, whose renamed routed row
+# (5_4_renamed.odb) and SPEF it reads, in two rounds: ECO_STEP taps trims the
+# register taps, and ECO_STEP repair, on the extracted result of that, repairs
+# slew, hold and setup. Hold repair in the same round as the trims saw the
+# new delay buffers' nets without parasitics and left 29 hold misses at FF
+# (run row-8). Each round legalizes only the new and resized cells and routes
+# again every net whose pins changed or moved and every net that the detailed
+# route before it left a marker on. The final stage then adds its abutment
 # wires and names to the repaired row.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ROW_FLOW_DIR)/../eco/route_retry.tcl
+if { $::env(ECO_STEP) ni {taps repair} } {
+  utl::error FLW 941 "ECO_STEP is '$::env(ECO_STEP)', neither taps nor repair."
+}
 set retry_db $::env(RESULTS_DIR)/5_6_eco_retry.odb
 set retry [file exists $retry_db]
 if { $retry } {
@@ -59,60 +65,65 @@ if { !$retry } {
   source $::env(ROW_FLOW_DIR)/global_route_setup.tcl
   global_route -start_incremental
 
-  # Register taps on the extracted row
-  # The tree stage balanced each tap to its stop on estimated wires, and on
-  # the extracted row of run row-7 the clock report read up to 119 ps of
-  # clock difference between the stops' port registers and the row's. Each
-  # tap gets delay buffers added or taken off by its measured offset, to the
-  # count that leaves the smaller offset in the worse corner.
-  source $::env(ROW_FLOW_DIR)/clock_arrivals.tcl
-  set ::clock_delay_cell BUFx4_ASAP7_75t_L
-  set taps [clock_taps]
-  report_clock_balance [clock_balance $taps {slow fast}]
-  set sample [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
-    {^clock_delay_}] 0]
-  if { $sample eq "" } {
-    utl::error FLW 940 "No delay buffer in the tree to measure a step on."
-  }
-  foreach corner {slow fast} {
-    set step($corner) [expr { [clock_arrival [get_pins $sample/Y] $corner] - [clock_arrival [get_pins $sample/A] $corner] }]
-  }
-  puts [format "ECO: one delay buffer moves a tap by %.1f ps at SS and %.1f ps at FF" $step(slow) $step(fast)]
-  foreach inst [$block getInsts] {
-    if { [string match clock_delay_* [$inst getName]] } {
-      $inst setDoNotTouch 0
+  if { $::env(ECO_STEP) eq "taps" } {
+    # Register taps on the extracted row
+    # The tree stage balanced each tap to its stop on estimated wires, and on
+    # the extracted row of run row-7 the clock report read up to 119 ps of
+    # clock difference between the stops' port registers and the row's. Each
+    # tap gets delay buffers added or taken off by its measured offset, to the
+    # count that leaves the smaller offset in the worse corner.
+    source $::env(ROW_FLOW_DIR)/clock_arrivals.tcl
+    set ::clock_delay_cell BUFx4_ASAP7_75t_L
+    set taps [clock_taps]
+    report_clock_balance [clock_balance $taps {slow fast}]
+    set sample [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] \
+      {^clock_delay_}] 0]
+    if { $sample eq "" } {
+      utl::error FLW 940 "No delay buffer in the tree to measure a step on."
     }
-  }
-  set trimmed 0
-  dict for { tap offset } [clock_offsets $taps] {
-    set slow [dict get $offset slow]
-    set fast [dict get $offset fast]
-    set best 0
-    set best_off [expr { max(abs($slow), abs($fast)) }]
-    set first [expr { -round($slow / $step(slow)) }]
-    foreach count [list [expr { $first - 1 }] $first [expr { $first + 1 }]] {
-      if { $count < -[clock_chain_length $tap] } { continue }
-      set off [expr { max(abs($slow + $count * $step(slow)), abs($fast + $count * $step(fast))) }]
-      if { $off < $best_off } {
-        set best $count
-        set best_off $off
+    foreach corner {slow fast} {
+      set step($corner) [expr { [clock_arrival [get_pins $sample/Y] $corner] - [clock_arrival [get_pins $sample/A] $corner] }]
+    }
+    puts [format "ECO: one delay buffer moves a tap by %.1f ps at SS and %.1f ps at FF" $step(slow) $step(fast)]
+    foreach inst [$block getInsts] {
+      if { [string match clock_delay_* [$inst getName]] } {
+        $inst setDoNotTouch 0
       }
     }
-    if { $best } {
-      clock_chain $tap $best
-      incr trimmed
-      puts [format "ECO: %s %+d delay buffers, offset %+.1f / %+.1f ps at SS / FF" $tap $best $slow $fast]
+    set trimmed 0
+    dict for { tap offset } [clock_offsets $taps] {
+      set slow [dict get $offset slow]
+      set fast [dict get $offset fast]
+      set best 0
+      set best_off [expr { max(abs($slow), abs($fast)) }]
+      set first [expr { -round($slow / $step(slow)) }]
+      foreach count [list [expr { $first - 1 }] $first [expr { $first + 1 }]] {
+        if { $count < -[clock_chain_length $tap] } { continue }
+        set off [expr { max(abs($slow + $count * $step(slow)), abs($fast + $count * $step(fast))) }]
+        if { $off < $best_off } {
+          set best $count
+          set best_off $off
+        }
+      }
+      if { $best } {
+        clock_chain $tap $best
+        incr trimmed
+        puts [format "ECO: %s %+d delay buffers, offset %+.1f / %+.1f ps at SS / FF" $tap $best $slow $fast]
+      }
     }
+    puts "ECO: $trimmed register taps trimmed"
+    global_connect
   }
-  puts "ECO: $trimmed register taps trimmed"
 
   # Slew, hold with the kit's hold buffers as in the tree stage, then setup
   # by sizing alone
-  repair_design -slew_margin $::env(SLEW_MARGIN)
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {sizeup} -skip_pin_swap
+  if { $::env(ECO_STEP) eq "repair" } {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {sizeup} -skip_pin_swap
+  }
 
   # Legalize only the new and resized cells
   set moved 0

@@ -179,16 +179,18 @@ $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
 	$(MESH_ROW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(MESH_ROW_RESULTS)/5_route.odb $@
 
-# Routing ECO on the routed row, in a variant of its own, before the final
-# stage adds its abutment wires and names: slew, hold and setup repair on
-# extracted parasitics, and the nets with a router marker routed again. A
-# stop on a pin without an access point is routed again in a new session.
+# Routing ECO on the routed row, before the final stage adds its abutment
+# wires and names, in two rounds of their own variants: eco_taps trims the
+# register taps on the extracted row, and eco repairs slew, hold and setup on
+# the extracted result of that. Each round extracts in a session of its own,
+# routes again the nets it changed and those with a router marker, and on a
+# pin without an access point routes again in a new session.
 MESH_ROW_ECO_HOLD_MARGIN ?= 5
 MESH_ROW_ECO_SETUP_MARGIN ?= 5
+MESH_ROW_TAPS_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/eco_taps
 mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
 
-MESH_ROW_ECO_ARGS = FLOW_VARIANT=eco NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) \
-  ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN)
+MESH_ROW_ECO_ARGS = NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN)
 $(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) constraints/mesh_row/flow.sdc \
     $(addprefix flow/mesh_row/,eco_extract.tcl route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
       global_route_done.tcl) \
@@ -196,19 +198,29 @@ $(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) const
     mesh_row_force
 	$(call mesh_row_stamp,,$(MESH_ROW_ECO_ARGS))
 
-$(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_STAMPS)/eco.sha
-	@mkdir -p $(MESH_ROW_ECO_RESULTS)
-	cp $(MESH_ROW_RESULTS)/5_route.odb $(MESH_ROW_ECO_RESULTS)/5_3_routed.odb
-	cp $(MESH_ROW_RESULTS)/5_route.sdc $(MESH_ROW_ECO_RESULTS)/5_3_routed.sdc
-	rm -f $(MESH_ROW_ECO_RESULTS)/5_6_eco_retry.odb
-	$(MESH_ROW_ORFS) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/eco_extract.tcl \
+# One round: variant, the results it starts from, the marker report of the
+# route before it, and the step
+define mesh_row_eco_round
+	@mkdir -p $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)
+	cp $(2)/5_route.odb $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_3_routed.odb
+	cp $(2)/5_route.sdc $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_3_routed.sdc
+	rm -f $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_6_eco_retry.odb
+	$(MESH_ROW_ORFS) FLOW_VARIANT=$(1) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract
 	for attempt in 0 1 2 3; do \
-	  $(MESH_ROW_ORFS) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt ECO_MARKERS=$(CURDIR)/$(MESH_ROW_REPORTS)/5_route_drc.rpt && break; \
-	  test -f $(MESH_ROW_ECO_RESULTS)/5_6_eco_retry.odb || exit 1; \
+	  $(MESH_ROW_ORFS) FLOW_VARIANT=$(1) $(MESH_ROW_ECO_ARGS) ECO_STEP=$(4) ECO_MARKERS=$(CURDIR)/$(3) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/route_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt && break; \
+	  test -f $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_6_eco_retry.odb || exit 1; \
 	  test $$attempt -lt 3 || exit 1; \
 	done
+endef
+
+$(MESH_ROW_BUILD)/eco_taps.odb: $(MESH_ROW_STAMPS)/eco.sha
+	$(call mesh_row_eco_round,eco_taps,$(MESH_ROW_RESULTS),$(MESH_ROW_REPORTS)/5_route_drc.rpt,taps)
+	cp $(MESH_ROW_TAPS_RESULTS)/5_route.odb $@
+
+$(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_BUILD)/eco_taps.odb
+	$(call mesh_row_eco_round,eco,$(MESH_ROW_TAPS_RESULTS),$(MESH_ROW_BUILD)/reports/asap7/mesh_row/eco_taps/5_6_eco_route_drc.rpt,repair)
 	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
 
 # Metal fill, extraction, the final report and the GDS with the stop's merged
