@@ -180,9 +180,9 @@ $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
 	cp $(MESH_ROW_RESULTS)/5_route.odb $@
 
 # Routing ECO on the routed row, before the final stage adds its abutment
-# wires and names, in two rounds of their own variants: eco_taps trims the
-# register taps on the extracted row, and eco repairs slew, hold and setup on
-# the extracted result of that. Each round extracts in a session of its own,
+# wires and names, in up to two rounds of their own variants: eco_taps trims
+# the register taps on the extracted row, and eco repairs slew, hold and setup
+# on the extracted result of that. Each round extracts in a session of its own,
 # routes again the nets it changed and those with a router marker, and on a
 # pin without an access point routes again in a new session.
 MESH_ROW_ECO_HOLD_MARGIN ?= 5
@@ -190,7 +190,8 @@ MESH_ROW_ECO_SETUP_MARGIN ?= 5
 MESH_ROW_TAPS_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/eco_taps
 mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
 
-MESH_ROW_ECO_ARGS = NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN)
+MESH_ROW_ECO_ARGS = NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN) \
+  ECO_TRIM=$(MESH_ROW_ECO_TRIM)
 $(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) constraints/mesh_row/flow.sdc \
     $(addprefix flow/mesh_row/,eco_extract.tcl route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
       global_route_done.tcl) \
@@ -219,9 +220,22 @@ $(MESH_ROW_BUILD)/eco_taps.odb: $(MESH_ROW_STAMPS)/eco.sha
 	$(call mesh_row_eco_round,eco_taps,$(MESH_ROW_RESULTS),$(MESH_ROW_REPORTS)/5_route_drc.rpt,taps)
 	cp $(MESH_ROW_TAPS_RESULTS)/5_route.odb $@
 
+# The taps round is off by default. In run row-8 it moved 13 taps one delay
+# buffer later (they stood 14 to 26 ps early at SS), and the clock report's
+# worst pairs read 81 ps (SS) and 53 ps (FF) against 119 and 77 in run row-7.
+# But the local inputs' budget counts from the row's registers, and flat
+# timing's local setup fell to -20.9 ps (run row-7: -1.9 ps). It waits for
+# the stop's wider local window (design review, rows 20 and 21).
+MESH_ROW_ECO_TRIM ?= 0
+ifeq ($(MESH_ROW_ECO_TRIM),1)
 $(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_BUILD)/eco_taps.odb
 	$(call mesh_row_eco_round,eco,$(MESH_ROW_TAPS_RESULTS),$(MESH_ROW_BUILD)/reports/asap7/mesh_row/eco_taps/5_6_eco_route_drc.rpt,repair)
 	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
+else
+$(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_STAMPS)/eco.sha
+	$(call mesh_row_eco_round,eco,$(MESH_ROW_RESULTS),$(MESH_ROW_REPORTS)/5_route_drc.rpt,repair)
+	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
+endif
 
 # Metal fill, extraction, the final report and the GDS with the stop's merged
 # in, on the repaired row
