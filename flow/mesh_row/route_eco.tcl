@@ -116,11 +116,13 @@ if { !$retry } {
   }
 
   # Slew, hold with the kit's hold buffers as in the tree stage, then setup
-  # by sizing alone
+  # by sizing alone. Hold repair keeps the setup margin too: in run row-9 it
+  # put an HB4xp67 (105 ps) on south_out_credit[5], and sign-off read that
+  # input 1.6 ps short of setup.
   if { $::env(ECO_STEP) eq "repair" } {
     repair_design -slew_margin $::env(SLEW_MARGIN)
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {sizeup} -skip_pin_swap
   }
