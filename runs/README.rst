@@ -159,6 +159,37 @@ routing; runs that did not reach them read "not run".
      - 18 (router, after eight iterations); 6 in the deck's 156 windows
      - 3,674 outside the stops
      - ``mesh_row-7.rst``
+   * - row-8, stop edges, narrow stacks, rail vias in pieces, leaf buffers, routing ECO with tap trims
+     - ``mesh_row``
+     - GDS and sign-off (FAIL: grid, ir; routing, drc, lvs, electrical pass with stale pending rows; OPEN:
+       slack)
+     - -2.4 (sign-off, extracted; 5 local inputs)
+     - 0
+     - -3.0 (FF, shift; 51 inbound link inputs)
+     - 0
+     - 0 (router, converged in 22 iterations); 0 in the deck's 156 windows
+     - 3,711 outside the stops
+     - ``mesh_row-8.rst``
+   * - row-9, routing ECO without tap trims, repair round alone
+     - ``mesh_row``
+     - GDS and sign-off (FAIL: slack, ir)
+     - -1.6 (sign-off, extracted; one credit input)
+     - 0
+     - met
+     - 0
+     - 0 (router and ECO route)
+     - see the record
+     - ``mesh_row-9.rst``
+   * - signoff-1, ``make signoff`` from a clean checkout of 513a506
+     - both
+     - the stop to GDS and SIGNOFF PASS; stopped by hand in the row's build
+     - +2.57 (the stop, as in stop-7)
+     - 0
+     - +0.78 (FF)
+     - 0
+     - 0
+     - 6,508.5 (die, stop)
+     - ``signoff-1.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement
