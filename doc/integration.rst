@@ -1,65 +1,102 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run row-4),
-which the chip places once for each of the eight rows of its 8x8 mesh. Each copy lies between the core tiles to
-its north and the last-level cache slices to its south. It contains eight mesh stops and the row's own logic, has
-no macros, and is signed off in ASAP7 at 1.1 GHz. Its ports and the behaviour seen at them are specified in
-*Interface of the mesh row and the mesh stop*, and its structure in the plan of the mesh row.
+The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run row-9), which the
+chip places once for each of the eight rows of its 8x8 mesh, between the core tiles to the north and the
+last-level cache slices to the south. It holds eight mesh stops (``stop0`` at the west end to ``stop7`` at the
+east end) and the row's own logic in channels of 8.64 um (north and south) and 5.184 um (ends). It has no
+macros. What is seen at its ports is specified in *Interface of the mesh row and the mesh stop*, and its
+structure in *Plan of the mesh row*.
 
-Placement and supply
---------------------
+**The row is not signed off.** Its GDS and views come from run row-9 (commit 751c8e7), built on the stop of run
+stop-7, which is signed off. The misses that remain are listed under Open items.
 
-The row is placed unflipped, with its north edge toward the core tiles. It uses every metal layer up to M9
-(signals up to M7, power on M7 to M9), so the chip routes nothing over it.
+Placement
+---------
 
-Supply reaches the row only through VDD and VSS bumps on the package's 50 um grid. The chip must place that
-lattice so that one bump row runs along the row's centre line (28.890 um above its south edge in run row-4),
-with a bump at x = 25 + 50 i um from the row's west edge for i = 0 to 25. VDD is on even i and VSS on odd i,
-13 VDD and 13 VSS bumps per row. Each bump's pad must cover the 10 um of the row's M9 centred
-on its site, where three straps of 1.6 um, 2.6 um apart, land on it, since the deck allows M9 no wider than
-2 um. The row's IR maps feed each of those straps at the bump row's centre line and assume no other supply
-path, so they do not hold for a smaller pad or any other placement of the lattice.
+The row is placed unflipped (R0), north edge toward the core tiles, because the bump pattern below is given
+from its west edge. It uses every metal layer up to M9, with signals on M1 to M7 and power on M7 to M9, and the
+abstract blocks all of them, so the chip routes nothing over it.
+
+Stop n lies from x = 5.184 + 160.704 n um to 165.888 + 160.704 n um and from y = 8.640 um to 49.140 um,
+measured from the row's south-west corner. Its north, south and local pins fall within that span of x.
 
 Pins
 ----
 
-.. list-table:: Pin sides of ``mesh_row``
+All budgets are external delays, input and output alike, with a minimum of 0 ps. They count from the clock at
+one of the row's own registers near the mean arrival, which sign-off found 557 ps after ``mesh_clk`` at SS and
+350 ps at FF (run row-7). The partner's side of each path must fit in its budget at SS and hold at FF, its own
+skew to the row included. Sign-off drives every input with a ``BUFx2_ASAP7_75t_R`` and loads every output with
+4 fF.
+
+.. list-table:: Pins and budgets (pin counts and layers from the abstract of run row-7)
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - north
-     - ``north_*`` over each stop, and ``mesh_clk``, ``scan_clk``, ``scan_mode``, ``scan_en`` and ``rst_n`` at
-       the middle of the edge
-   * - south
-     - ``south_*`` under the west half of each stop, ``local_*`` and ``local_discards`` under its east half
-   * - west
-     - ``west_*`` (stop 0's west link) and ``scan_in[11:0]``
-   * - east
-     - ``east_*`` (stop 7's east link) and ``scan_out[11:0]``, each level with its west partner
-
-Stop n lies 5.184 + 160.704 n um to 165.888 + 160.704 n um from the row's west edge and 8.640 um to 49.140 um
-from its south edge (run row-4), and its north, south and local pins fall within that span. The exact pin positions are in the abstract.
-
-.. list-table:: External delays the row is timed with
-   :header-rows: 1
-
-   * - ports
-     - input (ps)
-     - output (ps)
-   * - ``north_*``, ``south_*``
-     - 500
-     - 500
-   * - ``local_*``
-     - 320
-     - 320
-   * - ``west_*``, ``east_*``
+   * - pins
+     - count
+     - edge and layer
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - ``north_*``
+     - 2,384 (298 a stop)
+     - north, over each stop, M3
+     - 500 in, 500 out
+     - 500 in, 500 out
+   * - ``south_*``
+     - 2,384 (298 a stop)
+     - south, under the west half of each stop, M3
+     - 500 in, 500 out
+     - 500 in, 500 out
+   * - ``local_*``, ``local_discards``
+     - 2,448 (306 a stop)
+     - south, under the east half of each stop, M3
+     - 320 in, 320 out
+     - 320 in, 320 out
+   * - ``west_*`` (stop 0's west link)
+     - 298
+     - west, M4
+     - 410 in, 410 out
+     - 410 in, 410 out
+   * - ``east_*`` (stop 7's east link)
+     - 298
+     - east, M4, each level with its west partner
+     - 410 in, 410 out
+     - 410 in, 410 out
+   * - ``scan_in[11:0]``
+     - 12
+     - west, M4
      - 410
-     - 410
+     - 3,000
+   * - ``scan_out[11:0]``
+     - 12
+     - east, M4
+     - 200
+     - 3,000
+   * - ``scan_en``, ``scan_mode``
+     - 2
+     - middle of the north edge, M5
+     - held at 0
+     - held at 1
+   * - ``mesh_clk``, ``scan_clk``
+     - 2
+     - middle of the north edge, M5
+     - see Clocks
+     - see Clocks
+   * - ``rst_n``
+     - 1
+     - middle of the north edge, M5
+     - asynchronous, see Reset
+     - asynchronous, see Reset
 
-Minimum delays are 0 ps, counted from the mean clock arrival at the row's registers. A partner's side of each
-path must fit in these times at SS, and hold at FF, with the chip's own skew to the row included.
+In ``shift`` the link and local ports keep their ``func`` budgets against ``scan_clk``, so that their hold is
+checked in that mode too. The lockup latch at the end of each stop's chains releases its bit in the low phase,
+which is why ``scan_out`` leaves only 200 ps outside the row in ``func``.
+
+Each stop has one path through the row within a cycle, from ``local_out_ready[n]`` to ``local_out_valid[n]``
+through the stop's send mask. These are the only combinational arcs of the timing model. With 320 ps on each
+side the row keeps 242 ps for it, so the local agent must drive ``local_out_ready`` straight from a register and
+capture ``local_out_valid`` in one.
 
 Clocks and modes
 ----------------
@@ -71,11 +108,11 @@ Clocks and modes
      - ``func``
      - ``shift``
    * - ``mesh_clk``
-     - 1.1 GHz (909 ps), running
-     - may run, not used
+     - 909 ps (1.1 GHz)
+     - held low
    * - ``scan_clk``
-     - may run, not used
-     - 100 MHz or slower
+     - held low
+     - 10 ns (100 MHz)
    * - ``scan_mode``
      - 0
      - 1
@@ -83,57 +120,166 @@ Clocks and modes
      - 0
      - 1
 
-The clock multiplexer is a plain select, so ``scan_mode`` is static. Change it only while both clocks are
-stopped, because a change with a clock running can pass a short pulse to every register. The row builds its own
-clock tree from the pins, and its insertion delay is part of the timing model. The chip balances its tree to the
-``mesh_clk`` pin using that figure.
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks, with 5% on-chip variation. The sign-off
+constraints hold the unselected clock at 0, so the chip must hold it low as well.
 
-The row has twelve scan chains from ``scan_in[11:0]`` to ``scan_out[11:0]``. Chains 0 to 7 run through the
-eight stops, about 4,420 bits each, and chains 8 to 11 through the row's own flops, about 1,350 bits each
-(planned).
+``scan_mode`` selects the clock of every register in the row. It drives a plain clock multiplexer at the clock
+entry (the kit has no clock multiplexer cell), whose output is the root of the row's own H-tree to the eight
+stop clock pins and to the taps of the row's own registers. Because the multiplexer is a plain select,
+``scan_mode`` is static. It may change only while both clocks are stopped, since a change with a clock running
+can pass a short pulse to every register. ``scan_en`` switches the scan flops to shift and opens every clock
+gate through its test enable. Sign-off holds it constant in each mode, so its own switching is not signed off.
+Place and route gave its paths one scan period (10 ns), so the chip must settle it a full scan period before the
+``scan_clk`` edge that uses it. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a mode of its own
+in sign-off.
+
+The row's tree is part of its timing model. The chip balances its tree to the ``mesh_clk`` pin with the
+model's insertion delay. In run row-7 the eight stop pins were clocked within 4.5 ps of each other at SS (tree
+estimate), and sign-off measured 28.6 ps of port skew at SS against 45.5 ps allowed.
+
+The row has twelve scan chains. Each stop's chains and each of the row's own end in a lockup latch.
+
+.. list-table:: Scan chains (run row-7, traced in the routed netlists)
+   :header-rows: 1
+
+   * - chains
+     - path
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 7
+     - through the eight stops, 725 flops in each
+     - 5,800
+     - same polarity
+   * - 8
+     - the row's own flops
+     - 1,346
+     - same polarity
+   * - 9 to 11
+     - the row's own flops
+     - 1,347
+     - inverted
+
+One load through the longest chain takes 58 us at 100 MHz.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted asynchronously. All resets in the design are synchronous, because
+ASAP7's scan flops have no asynchronous reset, so ``rst_n`` passes through a two-flop synchronizer on both
+edges. The pin must therefore stay low for at least 3 cycles of the selected clock with that clock
+running. A stretch then holds the internal reset for 16 cycles after the synchronized reset rises, and one
+registered copy goes to each stop and one to the row's own logic, all released on the same edge. Sign-off
+bounds the wire from the pin to the synchronizer to 909 ps and checks no hold on it.
+
+Counting the register stages in the RTL, the row's ports show a reset as follows, with edges counted on the
+selected clock from the first rising edge after the pin changes.
+
+.. list-table:: Reset seen at the row's ports
+   :header-rows: 1
+
+   * - ``rst_n``
+     - edge
+     - what the ports show
+   * - falls
+     - 4th
+     - every ``ready`` output and every outbound ``valid`` low. The row drops what it holds and every flit that
+       arrives while it is in reset
+   * - rises
+     - 19th
+     - ``local_in_ready`` high, with the first credit of each channel in the same cycle
+   * - rises
+     - 20th
+     - ``north_in_ready``, ``south_in_ready``, ``west_in_ready`` and ``east_in_ready`` high, through the
+       boundary and row-end stages
+   * - rises
+     - 21st to 24th
+     - one credit per channel per cycle on every link, E - 1 = 4 for each channel (E = 5)
+
+A neighbouring row sees our ``ready`` fall on its link and from then on sends nothing, ignores credits and
+reloads its counters to E - 1 entries in use. What it holds for our row stays in its banks, and it returns its
+free entries to us as credits once our ``ready`` rises again. A flit it sends in the first cycle its counters
+allow is accepted. The neighbour's own reset must last at least 16 cycles with its ``ready`` low throughout,
+and every other partner's likewise. While it is in reset our row keeps its flits for it and returns its free
+entries one credit per channel per cycle afterwards.
 
 What the partners must do
 -------------------------
 
-The row's partners are the neighbouring rows on the north and south links, the two row-end partners and the
-eight local caching agents.
+Every partner (the rows to the north and south, the two row-end partners and the eight local caching agents)
+follows the link protocol of the interface specification in both directions. In short, it keeps E = 5 entries
+on its receiving side with one reserved for each channel, sends only while the credit rule allows, returns one
+credit per flit as the flit leaves its buffer and never makes one channel wait for the other. It drives
+``ready`` low only in reset.
 
-Link protocol
-   Every partner follows the link protocol of the interface specification in both directions. It keeps E
-   entries (``INGRESS_ENTRIES``, planned 4) on its receiving side with one reserved for each channel, sends only
-   while the credit rule allows, and returns one credit per flit when the flit leaves its buffer. It sends
-   nothing and ignores credits while the ``ready`` it receives is low, and reloads its counts to no free entry
-   at the end of each such cycle. As a receiver it keeps an owed-credit count per channel, set from its buffer
-   while the row's ``ready`` is low, and returns one credit per channel per cycle while it owes any. It drives
-   ``ready`` low only while it is in reset. Flits of one channel are never made to wait for the other channel.
+Every stop discards data flits until it has been configured, so the row is configured before any data is sent.
+For example, the agent at stop 0 configures the whole row with eight configuration packets with ``start_dir``
+2 (east) and ``hops`` 0 to 7, the packet for stop n carrying column n, the row's index in the mesh, the
+threshold and the ratio. A local agent must never address its own stop, because such a flit has no path
+through the crossbar and is discarded and counted in ``local_discards``. A row end or a north or south link at
+the edge of the mesh has its inbound ``valid`` and its outbound ``ready`` tied low.
 
-Resets
-   ``rst_n`` must stay low for at least 3 cycles of ``mesh_clk`` with the clock running. Every partner's own
-   reset must last at least 16 mesh clock cycles, with its ``ready`` low throughout.
+Supply and bumps
+----------------
 
-Configuration before data
-   A stop discards every data flit until it has been configured, so every stop is configured before any data is
-   sent. A configuration packet is consumed by the stop at which its hop count reaches 0. For example, the agent
-   at stop 0 can configure the whole row with eight packets that have ``start_dir`` 2 (east) and ``hops`` 0 to
-   7, the packet for stop n carrying column n, the row's index in the mesh, the threshold and the ratio. A
-   written ratio of 0 is stored as 1.
+The row has one supply, VDD and VSS, timed at 0.63 V (SS) and analysed for power and IR at 0.70 V (TT). Supply
+enters only through bumps on the package's 50 um grid, and the chip must place that lattice so that one bump
+row runs along the row's centre line, 28.890 um above its south edge.
 
-Own stop
-   A local agent must never address its own stop. Such a flit has no path through the crossbar and is discarded,
-   and ``local_discards`` counts it.
+.. list-table:: Bump sites over the row
+   :header-rows: 1
 
-Row ends and mesh edges
-   A row end or a north or south link at the edge of the mesh with no partner has its inbound valid and its
-   outbound ``ready`` tied low. With columns 0 to 7 and rows 0 to 7 configured, no data flit is routed off the
-   mesh. A configuration packet must carry no more hops than there are stops left in its direction.
+   * - rail
+     - x from the row's west edge (um)
+     - sites
+   * - VDD
+     - 25 + 50 i for even i from 0 to 24 (25, 125, ..., 1,225)
+     - 13
+   * - VSS
+     - 25 + 50 i for odd i from 1 to 25 (75, 175, ..., 1,275)
+     - 13
 
-Hand-off views
+Each bump's pad must cover the 10 um of M9 centred on its site, where three M9 straps of 1.6 um land at
+x - 4.2, x and x + 4.2 um (the deck allows M9 no wider than 2 um). These straps are the abstract's only supply
+pins, 39 for each rail. Sign-off and the IR maps feed each strap at the bump row's centre line and assume no
+other supply path, so they hold for this placement of the lattice alone (``flow/mesh_row/power_sources.toml``,
+written from the floorplan by ``flow/mesh_row/bump_sources.tcl``).
+
+.. list-table:: Row grid (``flow/mesh_row/pdn.tcl``)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+   * - M9
+     - vertical
+     - three of 1.6 um under each bump, 100 um pitch for each rail
+   * - M8
+     - horizontal
+     - 2.0 um every 6.0 um along the whole row, which carries the current along x
+   * - M7
+     - vertical
+     - 0.544 um in pairs every 5.12 um, landing on the stops' M6 supply straps and on the channels' rails
+   * - M1, M2
+     - horizontal
+     - cell rails in the channels
+
+The weak spans are the row's ends, where one bump feeds the last 71 um of VDD (east end) and the first 75 um of
+VSS (west end). The row's worst VDD drop lies at the east end (below).
+
+Power
+-----
+
+At power-virus activity (the testbench's run that drives every port of every stop as fast as credits allow for
+20,000 cycles, payloads toggling half their bits) sign-off reads 80.3 mW for the row at TT, 70.7 mW of it in
+the eight stops (run row-8), about 115 mA for each rail at 0.70 V. One stop alone reads 8.84 mW (run stop-7).
+
+Timing the row
 --------------
 
-``make handoff`` builds the hand-off views from the final routed row under ``build/handoff/``, with a
-manifest of sizes, hashes and the commit they come from. It refuses to run when an input is missing, when the
-stop's timing views do not come from the stop's final database, or when the IR maps are older than either
-final database.
+``make handoff`` writes the views from the final routed row to ``build/handoff/``, with a manifest of sizes,
+hashes and the commit, and reads each one back into the tool that uses it: the GDS in KLayout, the abstract and
+the models in OpenROAD, and the netlists with both levels' parasitics and each mode's constraints in OpenSTA.
+A view that cannot be read fails the target.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -143,76 +289,161 @@ final database.
      - contents
    * - layout
      - ``mesh_row.gds``
-     - the whole row, the eight stops included
+     - the whole row with the eight stops merged in
    * - abstract
      - ``mesh_row.lef``
-     - outline, pins and obstructions, with the M9 supply straps as the only supply pins
+     - outline, 7,841 signal pins, obstructions on every layer, supply pins on M9 alone
    * - timing models
-     - ``mesh_row_ss.lib``, ``mesh_row_ff.lib``
-     - the row in ``func`` at SS (0.63 V, 100 C) and at FF, each written in a session of its own, without the
-       port drive, which the chip sets
-   * - netlist
-     - ``mesh_row.v``
-     - the final netlist with scan stitched, ``mesh_stop`` included
+     - ``mesh_row_ss.lib``, ``mesh_row_tt.lib``, ``mesh_row_ff.lib``
+     - the row in ``func`` at each corner, one session each, without the port drive
+   * - netlists
+     - ``mesh_row.v``, ``mesh_stop.v``
+     - the final netlists of the row and of the stop, scan stitched
    * - parasitics
-     - ``mesh_row.spef``, ``mesh_stop.spef``
-     - the row's own nets, and the stop's nets, the same for each instance
+     - ``mesh_row_ss.spef``, ``mesh_row_tt.spef``, ``mesh_row_ff.spef`` and the same for ``mesh_stop``
+     - each level extracted from its final database, the stop's the same for every instance
    * - constraints
      - ``mesh_row_func.sdc``, ``mesh_row_shift.sdc``
-     - the row's clocks, port delays and case analysis in each mode
+     - the sign-off constraints of each mode
    * - IR maps
-     - ``ir/stop0.csv`` to ``ir/stop7.csv``, ``ir/summary.csv``, ``ir/report.txt``
-     - the drop at every point of each stop instance, and each instance's worst figure per rail
+     - ``ir/stop0.csv`` to ``ir/stop7.csv``, ``ir/row.csv``, ``ir/*_VDD.png``, ``ir/*_VSS.png``,
+       ``ir/worst.csv``, ``ir/worst.txt``
+     - the drop at every cell of each stop instance and of the row's own cells, in row coordinates, and each
+       one's worst figure for each rail and where it lies
 
-The constraints are the ones the row is signed off with. Their port delays count from the mean clock arrival at
-the row's registers, which they take from ``at_mean_arrival`` in the sign-off tool's SDC library, so they
-need that library (or the arrival written in as a number) to be read elsewhere.
+The kit has one extraction rule set, so the three corners' parasitics of a level hold the same values.
 
-IR maps per stop instance
--------------------------
+The row is timed with ``constraints/mesh_row/func.sdc`` and ``constraints/mesh_row/shift.sdc``, which the
+hand-off copies. ``constraints/mesh_row/flow.sdc`` serves place and route alone. Both mode files take their
+reference register from ``at_mean_arrival`` in the sign-off tool's SDC library, so outside this repository
+they need that library, or the reference written in as ``-clock mesh_clk -reference_pin`` of a register near
+the mean arrival.
 
-The row's IR limit is 3% per rail at 1.25 times power-virus power, and it is held in every stop instance. For
-each of the eight instances, the map is the stop's own drop at 1.25 times that instance's power-virus activity
-plus the row grid's drop at that instance's pins at the same scale. The activity comes from the testbench's
-power-virus run, which drives every port of every stop as fast as credits allow for 20,000 cycles with payloads
-toggling half their bits.
+At the chip the Liberty models stand for the row, but they leave some things out:
 
-.. list-table:: Worst drop per stop instance at 1.25 times power-virus power
+- ``shift`` has no model. Scan shift is timed on the netlist with its parasitics and the shift constraints.
+- Inside the model each stop is its own timing view, written without derates. The row's 5% then applies to a
+  stop's delay arcs as a whole and not to its setup and hold checks, and no variation is applied between a
+  stop's own tree and its data paths. Flat timing applies it there, and then takes back the part that launch
+  and capture share on the stop's tree (common-path credit).
+- The models give the row's clock insertion as OpenSTA's ``write_timing_model`` writes it, and there the
+  minimum clock tree path stands above the maximum (489 and 540 ps against 332 and 360 ps at SS, run row-7).
+  Balance the chip's tree on the mean arrival of the row's port registers from flat timing instead.
+
+``scripts/flat_timing.sh`` times the row flat, with both levels' final netlists and sign-off's SS and FF
+parasitics, in both modes at both corners, with the port budgets counted from the mean arrival of the row's
+own registers as at sign-off. Flat timing reads worse than sign-off on the stop's views at the local inputs,
+since the views carry no variation inside a stop.
+
+.. list-table:: Sign-off on the stop's views against flat timing (run row-9)
+   :header-rows: 1
+
+   * - check
+     - sign-off, stops as views
+     - flat
+   * - ``func`` setup, SS
+     - -1.4 ps on one credit input (``south_out_credit[5]``), the local inputs met
+     - -15.2 ps on 24 local inputs (``local_in_valid`` into the stops' ingress flit clock gates)
+   * - ``func`` and ``shift`` hold, FF
+     - met
+     - -2.0 ps on 22 paths from stop 7's egress into the east stage; the scan inputs met
+   * - stop to stop
+     - not reported apart
+     - setup +61.1 ps (SS), hold +56.2 ps (FF)
+
+Until the local window is widened in the stop, the row's local inputs close flat only if the chip's side takes
+at most about 305 ps at SS, not 320.
+
+IR per stop instance
+--------------------
+
+The IR limit is 3% per rail (21.0 mV at 0.70 V) at 1.25 times power-virus power, and it is held in every stop
+instance. ``scripts/ir_instances.sh`` takes each instance's own power-virus activity, scales the stop's map to
+1.25 times it, and adds the row grid's drop at that instance's pins at the same scale. Sign-off holds each
+level to its own share at power-virus power. The row's grid read VDD 1.65% (11.5 mV, at x = 1,295.7 um, over the
+1.4% limit) and VSS within it (run row-9), and the stop read VSS 0.83% and VDD 0.37% against 1.0% (run stop-7).
+
+.. list-table:: Worst drop at 1.25 times power-virus power (run row-9, on the routed stop of run stop-7)
    :header-rows: 1
 
    * - instance
-     - VDD
-     - VSS
-     - limit
+     - VDD (%)
+     - VDD at x, y (um)
+     - VSS (%)
+     - VSS at x, y (um)
    * - ``stop0``
-     - to be measured
-     - to be measured
-     - 3%
+     - 1.157
+     - 66.3, 34.6
+     - 2.451
+     - 5.4, 25.1
    * - ``stop1``
-     - to be measured
-     - to be measured
-     - 3%
+     - 0.988
+     - 290.2, 27.5
+     - 0.875
+     - 226.9, 34.8
    * - ``stop2``
-     - to be measured
-     - to be measured
-     - 3%
+     - 1.231
+     - 480.8, 28.6
+     - 1.064
+     - 326.8, 25.1
    * - ``stop3``
-     - to be measured
-     - to be measured
-     - 3%
+     - 1.221
+     - 566.3, 45.9
+     - 1.033
+     - 490.5, 25.1
    * - ``stop4``
-     - to be measured
-     - to be measured
-     - 3%
+     - 1.206
+     - 772.3, 27.5
+     - 1.217
+     - 648.2, 25.1
    * - ``stop5``
-     - to be measured
-     - to be measured
-     - 3%
+     - 1.195
+     - 869.8, 34.6
+     - 1.188
+     - 808.9, 25.1
    * - ``stop6``
-     - to be measured
-     - to be measured
-     - 3%
+     - 0.928
+     - 1,070.7, 23.8
+     - 0.865
+     - 1,030.4, 34.8
    * - ``stop7``
-     - to be measured
-     - to be measured
-     - 3%
+     - 2.125
+     - 1,284.7, 28.6
+     - 0.908
+     - 1,209.2, 45.6
+   * - row's own cells
+     - 2.569
+     - 1,295.9, 33.5
+     - 1.888
+     - 0.3, 37.0
+
+Each figure is the instance's worst point with the row's drop at its nearest tap, and each lies where the hand-off's
+``ir/worst.txt`` puts it, in um from the row's south-west corner. The limit is 3% on every line. The worst instance,
+``stop0`` VSS, is 1.03% of its own and 1.45% of the row's.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` with its figure. All are from run row-9 (commit 751c8e7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup
+     - -1.4 ps at SS on ``south_out_credit[5]`` into stop 2's south stage, through a 105 ps hold buffer
+       (HB4xp67) after the stage's AND2
+   * - static IR, row's share
+     - VDD 1.65% (11.5 mV) against 1.4% at a cell of the east end channel, x = 1,295.7 um
+   * - flat timing
+     - setup 15.2 ps short on 24 local inputs at SS, hold 2.0 ps short on 22 paths from stop 7 into the east
+       stage at FF (table under Timing the row)
+   * - clock differences
+     - 22 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 86.9 ps) and 30 over the
+       36 ps allowed for hold at FF (to 52.5 ps)
+   * - timing models
+     - the row's minimum clock tree path stands above its maximum (under Timing the row)
+
+The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
+their pins only in the row's LVS.

@@ -170,15 +170,15 @@ routing; runs that did not reach them read "not run".
      - 0 (router, converged in 22 iterations); 0 in the deck's 156 windows
      - 3,711 outside the stops
      - ``mesh_row-8.rst``
-   * - row-9, routing ECO without tap trims, repair round alone
+   * - row-9, routing ECO without tap trims, repair round alone (two builds)
      - ``mesh_row``
-     - GDS and sign-off (FAIL: slack, ir)
-     - -1.6 (sign-off, extracted; one credit input)
+     - GDS and sign-off (second build: FAIL: slack; OPEN: ir)
+     - -1.4 (sign-off, extracted; one credit input)
      - 0
-     - met
+     - met (FF, both modes)
      - 0
-     - 0 (router and ECO route)
-     - see the record
+     - 0 (router and ECO route); 0 in the deck's 156 windows
+     - 3,710 outside the stops
      - ``mesh_row-9.rst``
    * - signoff-1, ``make signoff`` from a clean checkout of 513a506
      - both

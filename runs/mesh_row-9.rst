@@ -89,4 +89,29 @@ Second build
 The ECO found the same 78 hold misses, and with the setup guard inserted no hold buffer: once the slew repair
 ahead of it had run, hold stood at +2.5 ps at FF on the flow's view, under its 5 ps margin but met. It sized 6
 cells and routed the changed nets again (detailed route 353 342 342 0). The flow's final report read setup
-+4.17 ps and no hold miss. Its sign-off was still running when this record was first written.
++4.17 ps and no hold miss.
+
+Sign-off (``--out build/signoff_row9b``, with the IR row already in the pending list) read the same as the first
+build but for one figure: setup -1.36 ps at SS on the same ``south_out_credit[5]`` path, whose last hold buffer
+(``hold14715``, HB4xp67, 105 ps) the ECO had inserted again although its log counts no hold buffer. Hold is met
+in both modes, and the drop on VDD is 1.65% again (open). Routing, LVS, DRC, grid, electrical and every other
+group pass.
+
+.. list-table:: Our own checks on the second build
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan (``make mesh_row-check-floorplan``)
+     - PASS, no row net with M6 wire or V6 pads inside a stop, SLVT 4.2% of 26,773 logic cells
+   * - clock report
+     - FAIL: 22 pairs over 56 ps at SS (to 86.9 ps), 30 over 36 ps at FF (to 52.5 ps)
+   * - flat timing
+     - FAIL: local setup -15.2 ps at SS on 24 endpoints (TNS -98.6 ps); hold -2.0 ps at FF on 22 endpoints from
+       stop 7's egress into the east stage, in func and shift; the scan inputs meet hold (+4.9 and +7.1 ps)
+   * - IR of every stop instance at 1.25 times power-virus power
+     - PASS: worst stop0 VSS 2.451%, stop7 VDD 2.125%, the row's own cells VDD 2.569% at x = 1,295.9 um
+       (run row-7: 2.110%), limit 3%
+   * - routed cells (``make cell-classes``)
+     - 26,770 counted, 6,195 of them hold buffers
+

@@ -8,27 +8,27 @@ multiplexer and the reset synchronizer. Each stop routes 144-bit flits on two vi
 injection at the other seven stops. The target is ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with static IR closed
 under a power-virus load.
 
-![Placed stop](runs/mesh_stop-placed.png)
+![Routed row](runs/mesh_row.png)
 
-The picture is one stop after detailed placement (run stop-3): scan flops in orange sit by the ports they serve,
-and the allocator and crossbar logic in grey fills the middle. The row is eight of these in a line, with its own
-logic in channels of 8.64 um (north and south) and 5.18 um (ends) around them (`runs/mesh_row-placed.png`, run
-row-7: the whole row, then its west end and centre).
+The routed row of run row-9 (`make routed-pictures`): the whole row on top, then stop 3 with its north and
+south channels. Stops are grey, flops orange, hold buffers crimson, port buffers blue, the clock tree green and
+other logic grey; the M9 bump straps are purple and the M7 straps light blue. The boundary stages sit in the
+channels right over and under each stop's pins, and the local port buffers along the east half of the south
+channel. `runs/mesh_stop.png` is the routed stop of run stop-7.
 
-**Status: the stop is signed off; the row is not. The RTL is frozen.** The stop is routed, repaired by three
-ECO sessions (VT swaps, then buffers on its long select nets and sizing on its output paths) and reads SIGNOFF
-PASS, all 26 checks that apply (run stop-7). It now keeps 36 ps of hold margin on its local inputs, as on its
-east and west ones. The row is routed on the stop's views and has a GDS (run row-7). Its sign-off passes 26
-groups, among them setup (+6.0 ps), parasitics, clocks and the row's share of static IR (1.27%), and read
-SIGNOFF OPEN with the pending list brought up to date: every miss stands in `signoff/pending` with its figure.
-Those are hold at FF on one scan path between two boundary stages (-1.3 ps), four hub pins at 0.3225 ns of slew
-against 0.32 ns, and the router's last markers (12 M3 spacings by the channels' via stacks and the jogged M6
-wires of two east-stage nets at stop 7's edge, which LVS reads as one short and the DRC deck as six bends).
-The own checks on the routed row are in `runs/mesh_row-7.rst`: IR of every stop instance, scan shift, the
-floorplan targets and the hand-off pass, while the clock report and flat timing (-1.9 ps setup at three local
-ports, -8.5 ps hold on scan inputs in shift) fail. The RTL is frozen as it stands since commit 7672890: a later
-change needs a reason from a report, a review or a failing test. CI runs the function checks (design, bench,
-coverage and mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
+**Status: the stop is signed off; the row is not yet. The RTL is frozen.** The stop reads SIGNOFF PASS (run
+stop-7), and a rebuild from a clean checkout with `make signoff` gave the same stop and the same verdict (run
+signoff-1, stopped by hand in the row's build). The row is routed with no router marker, clean in LVS and in the
+DRC windows run, and meets the slew limit with margin (run row-9, commit 751c8e7). Its sign-off passes every
+group but two: one credit input 1.4 ps short of setup at SS, and the row's share of static drop on VDD at the
+east end, 1.65% against 1.4%, which the narrower via stacks that cleared the router's last markers cost. Our own
+clock report and flat timing still fail. The local inputs' window is too narrow at both ends, and the design
+review's fix moves the stop's hold padding past the fanout (`doc/design_review.rst`, rows 20 to 22), which the
+stop does not carry yet. Every open item stands in `signoff/pending` with its figure. One `make signoff` run
+that signs off both levels in one call is still to come. The RTL is frozen as it stands since commit 7672890: a
+later change needs a reason from a report, a review or a failing test. CI runs the function checks (design,
+bench, coverage and mutants) on both levels, the stop's flow through placement and the early sign-off of both
+levels.
 
 ## Targets and results
 
@@ -36,23 +36,29 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup +2.6 ps, hold +0.8 ps (FF) | stop-7 |
-| stop sign-off | SIGNOFF PASS | PASS (26 checks; worst slew 0.273 ns against 0.32 ns) | stop-7 |
+| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup +2.6 ps, hold +0.8 ps (FF) | stop-7, again in signoff-1 |
+| stop sign-off | SIGNOFF PASS | PASS (26 checks in stop-7, 28 in signoff-1; worst slew 0.273 ns against 0.32 ns) | stop-7 (b517b26), signoff-1 (513a506) |
 | stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-7 |
 | stop static IR at power-virus power | 1.0% (stop's share) | 0.83% (5.77 mV) | stop-7 |
-| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 2.11% (VDD), on the routed row | `scripts/ir_instances.sh` on stop-7 and row-7 |
-| row static IR at power-virus power | 1.4% (row's share) | VDD 1.27% at the east end, VSS 1.00% | row-7 |
-| row clock trunk | stop pins balanced, row registers at the stops' insertion | stop pins within 4.5 ps (SS), taps within 9.3 ps of target, lockup latches within 11.1 ps (tree estimate); port skew 28.6 ps at sign-off | row-7 |
+| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 2.57% (VDD) | `scripts/ir_instances.sh` on stop-7 and row-9 |
+| row static IR at power-virus power | 1.4% (row's share) | VDD 1.65% at the east end (open), VSS passes | row-9 (751c8e7) |
+| row sign-off | SIGNOFF PASS | FAIL on slack (one credit input -1.4 ps at SS), IR open; every other group passes | row-9 (751c8e7) |
+| row setup and hold (sign-off, extracted) | met | setup -1.4 ps on 1 of 16,854 endpoints, hold met in both modes | row-9 |
+| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | row-9 |
+| row slew | at most 0.32 ns | 0.222 ns at SS, the hub's inputs 0.162 ns | row-8 |
+| row flat timing (own check) | met | FAIL: local setup -15.2 ps (24 endpoints), hold -2.0 ps (22 endpoints) | row-9 |
+| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 22 pairs to 86.9 ps, 30 pairs to 52.5 ps | row-9 |
+| row scan shift (own check) | every chain shifts | PASS | row-9 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 3.2% after the ECO, row 4.2% of its logic cells routed | stop-7, row-7 |
-| stop outline | about 4:1 at 54% | 160.704 x 40.500 um, 54.00% at the floorplan, 65.9% routed | stop-7 |
-| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-7 |
-| row die | one stop high plus channels | 1,296.000 x 57.780 um | row-7 |
+| SLVT share | at most 32% of cells | stop 3.2% after the ECO, row 4.2% of its logic cells routed | stop-7, row-9 |
+| stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 65.9% routed | stop-7 |
+| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-9 |
+| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | row-9 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,222 routed | stop-7 |
-| row's own cells | 13,000 planned | 10,992 at synthesis, 26,435 routed (5,062 of them hold buffers) | row-7 |
-| row routing, DRC, LVS, sign-off | SIGNOFF PASS | not signed off: 26 groups pass; setup +6.0 ps; hold -1.3 ps at FF (one scan path), 4 pins at 0.3225 ns slew, 18 router markers, LVS 1 short, DRC 6 M6 bends in the 156 windows run | row-7 |
+| row's own cells | 13,000 planned | 10,992 at synthesis, 26,770 routed (6,195 of them hold buffers) | row-9 |
+| power at power-virus activity | | row 80.3 mW, 70.7 mW of it in the stops; one stop 8.84 mW | row-8, stop-7 |
 
 ## Using the repository
 
@@ -73,8 +79,12 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and our own checks (hours) |
 | `make mesh_stop-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | the stop's flow stages |
 | `make mesh_stop-views` | the stop's abstract and timing views for the row, one OpenROAD session a corner |
-| `make mesh_row-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final` | the row's flow stages |
+| `make mesh_row-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | the row's flow stages |
 | `make mesh_row-clock` | arrivals at the stop pins and the row's register taps |
+| `make mesh_row-check-floorplan` | the row's floorplan targets and the check that no row wire lands on a stop's M6 |
+| `make cell-classes` | routed cells of both levels by class, and the path classes that take the hold buffers |
+| `make routed-pictures` | the pictures of the routed row and stop in `runs/` |
+| `make handoff` | every hand-off view of the routed row into `build/handoff`, each read back by its consumer |
 
 Our own checks, beside sign-off: `scripts/scan_shift.sh` (scan shift simulation through every chain),
 `scripts/flat_timing.sh` (the row timed flat with both levels' parasitics), `scripts/clock_report.sh` (clock
