@@ -91,11 +91,11 @@ ahead of it had run, hold stood at +2.5 ps at FF on the flow's view, under its 5
 cells and routed the changed nets again (detailed route 353 342 342 0). The flow's final report read setup
 +4.17 ps and no hold miss.
 
-Sign-off (``--out build/signoff_row9b``, with the IR row already in the pending list) read the same as the first
-build but for one figure: setup -1.36 ps at SS on the same ``south_out_credit[5]`` path, whose last hold buffer
+Sign-off (``--out build/signoff_row9b``, with the IR row already in the pending list) read SIGNOFF FAIL, 28
+passed, failed: slack, open: IR, the same as the first build but for one figure: setup -1.36 ps at SS on the same ``south_out_credit[5]`` path, whose last hold buffer
 (``hold14715``, HB4xp67, 105 ps) the ECO had inserted again although its log counts no hold buffer. Hold is met
-in both modes, and the drop on VDD is 1.65% again (open). Routing, LVS, DRC, grid, electrical and every other
-group pass.
+in both modes (+3.3 ps at FF), and the drop on VDD is 1.65% again (open). Routing, LVS, DRC in the 156 windows
+run, grid, electrical and every other group pass. Power is 80.26 mW at power-virus activity.
 
 .. list-table:: Our own checks on the second build
    :header-rows: 1
