@@ -33,6 +33,15 @@ add_pdn_stripe -grid row -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid row -layer M7 -width 0.544 -spacing 2.016 -pitch 5.12 -offset 1.0 \
   -starts_with POWER -snap_to_grid
 
+# End channels. Their cells sit up to 4.5 um along the thin M1 and M2 rails
+# from the nearest VDD strap, and the channel's one bump feeds them alone, so
+# the row's worst VDD drop lay at the east end (1.65%, run row-9). One more VDD
+# strap in each end channel, clear of the stops' V6 margin, gives the rails a
+# second feed. Regridding row-9's routed row with these two straps and
+# sign-off's power read 0.99% on VDD.
+add_pdn_stripe -grid row -layer M7 -width 0.544 -pitch 2000 -offset 4.4 -nets VDD -number_of_straps 1
+add_pdn_stripe -grid row -layer M7 -width 0.544 -pitch 2000 -offset 1295.2 -nets VDD -number_of_straps 1
+
 # M8 along the row
 add_pdn_stripe -grid row -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5 \
   -starts_with POWER -snap_to_grid
