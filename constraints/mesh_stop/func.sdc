@@ -16,6 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Ports (the path counts from the repository root, where the flow and sign-off run)
 source constraints/mesh_stop/ports.sdc
+source constraints/mesh_stop/local_window.sdc
 
 # Scan chains abut the next stop like the links. The lockup latch passes the
 # last bit only in the low phase, so the output side takes the larger share

@@ -18,6 +18,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional ports keep their budgets, which the scan clock meets easily,
 # so that no endpoint goes unconstrained in this mode
 source constraints/mesh_stop/ports.sdc
+source constraints/mesh_stop/local_window.sdc
 
 # Scan chains, from the previous stop's lockup latch and to the next stop
 set_input_delay {*}$outside -max 3000 [get_ports scan_in*]

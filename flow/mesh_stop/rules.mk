@@ -32,6 +32,9 @@ MESH_STOP_ECO_INPUTS = $(MESH_STOP_CONFIG) flow/eco/vt_swap_eco.tcl flow/eco/app
 	flow/eco/route_retry.tcl \
 	constraints/mesh_stop/flow.sdc \
 	constraints/mesh_stop/ports.sdc
+MESH_STOP_LOCAL_INPUTS = $(MESH_STOP_CONFIG) flow/mesh_stop/local_extract.tcl flow/mesh_stop/local_window.tcl \
+	flow/eco/eco_steps.tcl flow/eco/route_retry.tcl constraints/mesh_stop/flow.sdc \
+	constraints/mesh_stop/ports.sdc constraints/mesh_stop/local_window.sdc
 MESH_STOP_FINAL_INPUTS = $(MESH_STOP_CONFIG)
 
 # The stamp holds the inputs' checksums and is rewritten only when they change
@@ -48,6 +51,7 @@ $(eval $(call MESH_STOP_STAMP,cts,CTS))
 $(eval $(call MESH_STOP_STAMP,grt,GRT))
 $(eval $(call MESH_STOP_STAMP,route,ROUTE))
 $(eval $(call MESH_STOP_STAMP,eco,ECO))
+$(eval $(call MESH_STOP_STAMP,local,LOCAL))
 $(eval $(call MESH_STOP_STAMP,final,FINAL))
 
 .PHONY: mesh-stop-always
@@ -93,7 +97,8 @@ $(MESH_STOP_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_1_grt.odb $(MESH_STOP_S
 # are split with buffers and the setup paths within 5 ps are sized, and the
 # nets that changed are routed again, on eight threads like the first route.
 # A stop on a pin without an access point is routed again in a new session.
-$(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/eco.sha256
+# The result is kept as 5_6_eco.odb for the local round.
+$(MESH_STOP_ECO_RESULTS)/5_6_eco.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/eco.sha256
 	@mkdir -p $(@D)
 	cp $(MESH_STOP_RESULTS)/5_route.odb $(@D)/5_3_routed.odb
 	cp $(MESH_STOP_RESULTS)/5_route.sdc $(@D)/5_3_routed.sdc
@@ -102,12 +107,29 @@ $(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_ST
 	$(MESH_STOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_eco.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_apply
 	rm -f $(@D)/5_6_eco_retry.odb
-	for attempt in 0 1 2 3; do \
+	routed=0; for attempt in 0 1 2 3; do \
 	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco/route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc \
-	    ECO_SETUP_MARGIN=5 && exit 0; \
-	  test -f $(@D)/5_6_eco_retry.odb || exit 1; \
-	done; exit 1
+	    ECO_SETUP_MARGIN=5 && { routed=1; break; }; \
+	  test -f $(@D)/5_6_eco_retry.odb || break; \
+	done; test $$routed = 1
+	mv $(@D)/5_route.odb $@
+	mv $(@D)/5_route.sdc $(@D)/5_6_eco.sdc
+
+# Local round (flow/mesh_stop/local_window.tcl): the local inputs at the
+# window of the design review, their hold padding moved past the fanout, and
+# the nets that changed routed again, with the same retry
+$(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_ECO_RESULTS)/5_6_eco.odb $(MESH_STOP_STAMPS)/local.sha256
+	$(MESH_STOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/mesh_stop/local_extract.tcl \
+		RUN_LOG_NAME_STEM=5_7_local_extract
+	rm -f $(@D)/5_7_local_retry.odb
+	routed=0; for attempt in 0 1 2 3; do \
+	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/mesh_stop/local_window.tcl \
+	    RUN_LOG_NAME_STEM=5_7_local_route_$$attempt ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc \
+	    LOCAL_WINDOW_SDC=$(CURDIR)/constraints/mesh_stop/local_window.sdc LOCAL_SETUP_MARGIN=10 \
+	    LOCAL_HOLD_CELL=BUFx2_ASAP7_75t_R && { routed=1; break; }; \
+	  test -f $(@D)/5_7_local_retry.odb || break; \
+	done; test $$routed = 1
 
 # Metal fill, extraction, the final report and the GDS of the repaired stop
 $(MESH_STOP_ECO_RESULTS)/6_final.gds: $(MESH_STOP_ECO_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/final.sha256
@@ -119,11 +141,12 @@ mesh_stop-synth: $(MESH_STOP_RESULTS)/1_synth.odb
 mesh_stop-floorplan: $(MESH_STOP_RESULTS)/2_floorplan.odb
 mesh_stop-place: $(MESH_STOP_RESULTS)/3_place.odb
 
-.PHONY: mesh_stop-cts mesh_stop-grt mesh_stop-route mesh_stop-eco mesh_stop-final
+.PHONY: mesh_stop-cts mesh_stop-grt mesh_stop-route mesh_stop-eco mesh_stop-local mesh_stop-final
 mesh_stop-cts: $(MESH_STOP_RESULTS)/4_cts.odb
 mesh_stop-grt: $(MESH_STOP_RESULTS)/5_1_grt.odb
 mesh_stop-route: $(MESH_STOP_RESULTS)/5_route.odb
-mesh_stop-eco: $(MESH_STOP_ECO_RESULTS)/5_route.odb
+mesh_stop-eco: $(MESH_STOP_ECO_RESULTS)/5_6_eco.odb
+mesh_stop-local: $(MESH_STOP_ECO_RESULTS)/5_route.odb
 mesh_stop-final: $(MESH_STOP_ECO_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed stop

@@ -1,0 +1,21 @@
+# Local window after layout (times in ps), sourced after ports.sdc
+#
+# The row delivers its local inputs at about 382 ps from its reference
+# register: 320 ps outside the row, about 20 ps for the port buffer and the
+# south channel's wire, and about 41 ps of clock difference between the row's
+# reference branch and this stop's clock pin, which share only the root. The
+# inputs that end at a register or a clock gate therefore take 395 ps here
+# (design review, rows 20 and 21). local_out_ready also reaches local_out_valid
+# in the same cycle through the send mask, and that feedthrough keeps 350 ps
+# each way, so the pin keeps the budget of ports.sdc.
+#
+# The flow's stages up to the routed ECO close the local inputs at 350 ps; the
+# local round on the routed stop moves their hold padding past the fanout and
+# closes them at this budget, which every sign-off mode reads.
+set local_window_inputs {}
+foreach port [get_ports -filter "direction == input" local_*] {
+  if { [get_full_name $port] ne "local_out_ready" } {
+    lappend local_window_inputs $port
+  }
+}
+set_input_delay {*}$outside -max 395 $local_window_inputs
