@@ -188,8 +188,10 @@ $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
 # The setup margin of the repair round covers the gap between the ECO's
 # timing and sign-off's: on south_out_credit[5] in run row-9 the flow's final
 # report read +4.2 ps and sign-off -1.4 ps, after a hold buffer that the round
-# placed with 5 ps kept.
-MESH_ROW_ECO_HOLD_MARGIN ?= 5
+# placed with 5 ps kept. The hold margin covers the gap between the row read
+# on the stop's views and the flat row: with 5 ps kept, flat timing read hold
+# 2.0 ps short on 22 stop-to-row endpoints at FF (run row-9).
+MESH_ROW_ECO_HOLD_MARGIN ?= 10
 MESH_ROW_ECO_SETUP_MARGIN ?= 10
 MESH_ROW_TAPS_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/eco_taps
 mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
