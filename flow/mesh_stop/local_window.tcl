@@ -215,7 +215,10 @@ if { !$retry } {
 
   eco_legalize $block
   eco_unroute_changed $block
-  global_route -end_incremental
+  # The incremental route reports congestion on the routed stop (GRT-0116)
+  # where the full ECO did not; its overflow is left to the detailed router,
+  # whose markers fail the round below.
+  global_route -end_incremental -allow_congestion -verbose
 }
 
 source [file join [file dirname [info script]] .. eco route_retry.tcl]
