@@ -133,15 +133,27 @@ if { !$retry } {
   remove_fillers
   global_route -start_incremental
 
+  # The hold buffers also carried the pin's signal to its port buffer, up to
+  # 41 um away (local_in_flit[137] in run stop-7), so the port buffer moves to
+  # where the first of them stood, by the pin, and takes the long wire at the
+  # size of LOCAL_PORT_BUFFER.
   set taken 0
   set held {}
   foreach name $targets {
     set bterm [$block findBTerm $name]
     lassign [pin_stretch $bterm] nets holds
+    set first [[lindex [signal_loads [$bterm getNet]] 0] getInst]
+    set by_pin [$first getLocation]
     foreach inst $holds {
       take_out_buffer $block $inst
       incr taken
     }
+    set port_buffer [[lindex [signal_loads [$bterm getNet]] 0] getInst]
+    if { ![string match hold* [$first getName]] } {
+      set by_pin [$port_buffer getLocation]
+    }
+    $port_buffer setLocation {*}$by_pin
+    $port_buffer swapMaster [[ord::get_db] findMaster $::env(LOCAL_PORT_BUFFER)]
     lassign [pin_stretch $bterm] nets holds
     foreach net $nets {
       $net setDoNotTouch 1
@@ -210,6 +222,11 @@ if { !$retry } {
 
   if { [info exists ::env(LOCAL_DRY_RUN)] } {
     puts "Local round: dry run, nothing routed or written"
+    estimate_parasitics -placement
+    foreach name $targets {
+      puts [format "Local round: %s setup %.1f ps, every net estimated from placement" $name [port_setup_slack [get_ports $name]]]
+    }
+    local_report "every net estimated from placement"
     exit
   }
 

@@ -127,7 +127,7 @@ $(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_ECO_RESULTS)/5_6_eco.odb $(MES
 	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/mesh_stop/local_window.tcl \
 	    RUN_LOG_NAME_STEM=5_7_local_route_$$attempt ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc \
 	    LOCAL_WINDOW_SDC=$(CURDIR)/constraints/mesh_stop/local_window.sdc LOCAL_SETUP_MARGIN=10 \
-	    LOCAL_HOLD_CELL=BUFx2_ASAP7_75t_R && { routed=1; break; }; \
+	    LOCAL_HOLD_CELL=BUFx2_ASAP7_75t_R LOCAL_PORT_BUFFER=BUFx4_ASAP7_75t_L && { routed=1; break; }; \
 	  test -f $(@D)/5_7_local_retry.odb || break; \
 	done; test $$routed = 1
 
