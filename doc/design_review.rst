@@ -220,6 +220,7 @@ Flat timing of the routed row (run row-7) read setup 1.9 ps short at SS on three
 at FF met only by the stop's own padding. The plan named three ways out: a wider stop window, a register at each
 local pin of the row, or a shorter local input path in the stop. A reviewer who had no part in the plan worked
 them through against the requirements, the plan and the interface specification, with the measured paths.
+Row 23 comes from the first build of the fix that rows 20 and 21 accepted, read against the same documents.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +238,8 @@ them through against the requirements, the plan and the interface specification,
        only the registers' short paths need.
      - serious
      - Pad past the fanout, on the branches to the registers. The clock gates are clocked ahead of the leaves
-       and need none. About 60 ps comes back at SS, and nothing that the ports show changes. Not yet built: it
-       needs the stop's hold repair reworked and the stop closed again.
+       and need none. About 60 ps comes back at SS, and nothing that the ports show changes. Built as the
+       stop's local round after its timing ECO (``flow/mesh_stop/local_window.tcl``, run stop-8).
      - stop sign-off (setup SS, hold FF), ``scripts/flat_timing.sh`` on every local input
    * - 21
      - The stop's local budget (350 ps) is derived with no clock term, while the row's reference register and
@@ -260,3 +261,17 @@ them through against the requirements, the plan and the interface specification,
      - moderate
      - Rejected, since rows 20 and 21 mend the window without touching the ports.
      - not built
+   * - 23
+     - The local round's first build (run stop-8) took the padding off the ten local pins that missed 395 ps,
+       ``local_in_valid`` and the header bits ``local_in_flit[143:134]``, and read -37.0 ps at SS on
+       ``local_in_flit[137]`` once routed. The buffers taken off had also carried the signal over up to 41 um
+       from the pin to its port buffer, and the header bits' own branches into route compute and into the
+       banks' registers on gated clocks carry the padding that hold at FF needs there (two HB4xp67, 226 ps at
+       SS, on ``local_in_flit[137]`` into ``ingress[4].bank.entry[1].flit[136]``), which no move past the
+       fanout takes away.
+     - moderate
+     - A pin that loses its padding gets its port buffer moved to the first buffer's place, at BUFx4. The
+       header bits keep 350 ps in the stop; flat timing checks them at the row's real delivery, and every local
+       setup miss that flat timing read in run row-9 was on ``local_in_valid``. The budgets of row 21 stand for
+       the other local inputs.
+     - stop sign-off at the window (run stop-8, second build), ``scripts/flat_timing.sh`` on every local input

@@ -715,8 +715,15 @@ Local
    skew as the link budgets do. The row delivers its local inputs at about 382 ps (320 outside, 20 for the port
    buffer and wire, and about 41 ps of skew that nothing credits), so the stop takes about 395 ps on the inputs
    that end at a register or clock gate, 487 ps inside. The ``local_out_ready`` to ``local_out_valid``
-   feedthrough keeps 350 ps each way. A register at each local pin was rejected (row 22). The stop does not
-   carry this fix yet.
+   feedthrough keeps 350 ps each way. A register at each local pin was rejected (row 22).
+
+   The stop carries the fix as a local round after its timing ECO, on the routed stop: its sign-off modes read
+   the window (``constraints/mesh_stop/local_window.sdc``), and the round takes the hold padding off the
+   stretch from each local pin that misses it to its first fanout, moves that pin's port buffer to the pin,
+   and pads the short branches past the fanout. The header bits of the local flit, ``local_in_flit[143:134]``,
+   keep 350 ps: their branches into route compute and into the banks' gated registers carry the padding that
+   hold needs on their own, and the first build read them 37 ps short at 395 ps (design review, row 23).
+   Flat timing of the row checks them at the row's real delivery.
 
 Flag and throttle
    ``starve_flag`` runs from the stop's flag register to the hub's register at the row's centre, up to about
@@ -769,6 +776,12 @@ and late derates on every cell and net, so that they are counted once and in the
 
 The row's flow repairs hold on the scan inputs against 20 ps more than sign-off, since the views leave out the
 stops' own on-chip variation and flat timing of run row-7 read those inputs 8.5 ps short at FF.
+
+The flows' repairs keep margins of their own over these, for the gaps between a flow's timing and sign-off's.
+The stop repairs hold to 10 ps, which covers the few ps by which flat timing reads hold inside a stop worse
+than the stop alone. The row's routing ECO keeps 10 ps of hold and 10 ps of setup: with 5 ps each, in run
+row-9, flat timing read 22 stop-to-row endpoints 2.0 ps short of hold and sign-off read one credit input 5.6 ps
+worse than the flow. The stop's local round keeps 10 ps of setup on the paths it changes.
 
 Latencies
 ---------
