@@ -190,6 +190,26 @@ routing; runs that did not reach them read "not run".
      - 0
      - 6,508.5 (die, stop)
      - ``signoff-1.rst``
+   * - stop-8, local round on stop-7's routed ECO stop (two builds)
+     - ``mesh_stop``
+     - GDS and SIGNOFF PASS (second build)
+     - +6.42 (sign-off; first build -36.95 in the flow's report)
+     - 0
+     - +4.97 (FF)
+     - 3 (incremental, left to the router)
+     - 0 (router)
+     - 6,508.5 (die)
+     - ``mesh_stop-8.rst``
+   * - row-10, a VDD strap in each end channel, on stop-7's views
+     - ``mesh_row``
+     - GDS and sign-off (FAIL: ir, whose pending row no longer fails; OPEN: slack, hold)
+     - +3.99 (sign-off, extracted)
+     - 0
+     - -1.09 (FF, shift; 2 inbound link inputs)
+     - 0
+     - 0 (router, converged in 19 iterations); 0 in the deck's 156 windows
+     - 3,709 outside the stops
+     - ``mesh_row-10.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement
