@@ -243,11 +243,28 @@ $(MESH_ROW_BUILD)/eco.odb: $(MESH_ROW_STAMPS)/eco.sha
 	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
 endif
 
+# Clock slew at TT (flow/mesh_row/clock_slew.tcl): the drivers of clock nets
+# with a register clock pin over 55 ps move to SLVT on the routed row, which
+# needs no new routing
+MESH_ROW_CLOCK_SLEW_ARGS = CLOCK_SLEW_LIMIT_PS=55 CLOCK_SLEW_SIGNOFF_PS=60 \
+  CLOCK_SLEW_SDC=$(CURDIR)/constraints/mesh_row/func.sdc CLOCK_SLEW_STOP_LIB=$(CURDIR)/$(MESH_ROW_VIEWS_DIR)/mesh_stop_typical.lib
+$(MESH_ROW_STAMPS)/clock_slew.sha: $(MESH_ROW_BUILD)/eco.odb flow/mesh_row/clock_slew.tcl constraints/mesh_row/func.sdc \
+    $(MESH_ROW_VIEWS_DIR)/mesh_stop_typical.lib mesh_row_force
+	$(call mesh_row_stamp,,$(MESH_ROW_CLOCK_SLEW_ARGS))
+
+$(MESH_ROW_BUILD)/clock_slew.odb: $(MESH_ROW_STAMPS)/clock_slew.sha
+	cp $(MESH_ROW_BUILD)/eco.odb $(MESH_ROW_ECO_RESULTS)/5_route.odb
+	$(MESH_ROW_ORFS) FLOW_VARIANT=eco $(MESH_ROW_CLOCK_SLEW_ARGS) CLOCK_SLEW_STEP=find \
+	  run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/clock_slew.tcl RUN_LOG_NAME_STEM=5_7_clock_slew_find
+	$(MESH_ROW_ORFS) FLOW_VARIANT=eco $(MESH_ROW_CLOCK_SLEW_ARGS) CLOCK_SLEW_STEP=apply \
+	  run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/clock_slew.tcl RUN_LOG_NAME_STEM=5_7_clock_slew_apply
+	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
+
 # Metal fill, extraction, the final report and the GDS with the stop's merged
 # in, on the repaired row
 mesh_row-final: $(MESH_ROW_BUILD)/final.gds
 
-$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/eco.odb $(MESH_ROW_CONFIG) \
+$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/clock_slew.odb $(MESH_ROW_CONFIG) \
     $(addprefix flow/mesh_row/,layer_rc.tcl net_names.tcl abutment_wires.tcl final_report_setup.tcl) \
     $(MESH_ROW_VIEWS_DIR)/mesh_stop.gds mesh_row_force
 	$(call mesh_row_stamp,)
