@@ -1,15 +1,17 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run row-9), which the
+The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run row-11), which the
 chip places once for each of the eight rows of its 8x8 mesh, between the core tiles to the north and the
 last-level cache slices to the south. It holds eight mesh stops (``stop0`` at the west end to ``stop7`` at the
 east end) and the row's own logic in channels of 8.64 um (north and south) and 5.184 um (ends). It has no
 macros. What is seen at its ports is specified in *Interface of the mesh row and the mesh stop*, and its
 structure in *Plan of the mesh row*.
 
-**The row is not signed off.** Its GDS and views come from run row-9 (commit 751c8e7), built on the stop of run
-stop-7, which is signed off. The misses that remain are listed under Open items.
+**Both levels read SIGNOFF PASS, and the row is not yet released.** Its GDS and views come from run row-11
+(commit ac39486), built on the stop of run stop-8; the row reads SIGNOFF PASS with 31 groups passed and the
+stop with 28. Two of our own checks, flat timing and the clock report, still fail; they are listed under Open
+items.
 
 Placement
 ---------
@@ -270,8 +272,8 @@ Power
 -----
 
 At power-virus activity (the testbench's run that drives every port of every stop as fast as credits allow for
-20,000 cycles, payloads toggling half their bits) sign-off reads 80.3 mW for the row at TT, 70.7 mW of it in
-the eight stops (run row-8), about 115 mA for each rail at 0.70 V. One stop alone reads 8.84 mW (run stop-7).
+20,000 cycles, payloads toggling half their bits) sign-off reads 80.4 mW for the row at TT (run row-11), about
+115 mA for each rail at 0.70 V. One stop alone reads 8.86 mW (run stop-8).
 
 Timing the row
 --------------
@@ -335,24 +337,27 @@ parasitics, in both modes at both corners, with the port budgets counted from th
 own registers as at sign-off. Flat timing reads worse than sign-off on the stop's views at the local inputs,
 since the views carry no variation inside a stop.
 
-.. list-table:: Sign-off on the stop's views against flat timing (run row-9)
+.. list-table:: Sign-off on the stop's views against flat timing (run row-11)
    :header-rows: 1
 
    * - check
      - sign-off, stops as views
      - flat
    * - ``func`` setup, SS
-     - -1.4 ps on one credit input (``south_out_credit[5]``), the local inputs met
-     - -15.2 ps on 24 local inputs (``local_in_valid`` into the stops' ingress flit clock gates)
+     - +6.6 ps (``south_in_flit[470]`` into stop 3's south stage), the local inputs met
+     - -8.7 ps on 16 local inputs: the header bits of the local flit (``local_in_flit[143:134]``) into the stops'
+       route compute and ``head_route`` registers (TNS -62.8 ps); ``local_in_valid`` met
    * - ``func`` and ``shift`` hold, FF
-     - met
-     - -2.0 ps on 22 paths from stop 7's egress into the east stage; the scan inputs met
+     - +3.4 ps
+     - +1.7 ps (stop 4's egress into the south stage); the scan inputs met
    * - stop to stop
      - not reported apart
-     - setup +61.1 ps (SS), hold +56.2 ps (FF)
+     - setup +73.0 ps (SS)
 
-Until the local window is widened in the stop, the row's local inputs close flat only if the chip's side takes
-at most about 305 ps at SS, not 320.
+The stop closes ``local_in_valid`` and the other local inputs that end at a register or clock gate at 395 ps,
+which covers the row's delivery of about 382 ps, but keeps 350 ps on the header bits (design review, row 23).
+Until that is closed, the header bits close flat only if the chip's side takes at most about 311 ps at SS,
+not 320.
 
 IR per stop instance
 --------------------
@@ -424,26 +429,27 @@ Each figure is the instance's worst point with the row's drop at its nearest tap
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure. All are from run row-9 (commit 751c8e7).
+Each item stands in ``signoff/pending`` with its figure. All are from run row-11 (commit ac39486).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - setup
-     - -1.4 ps at SS on ``south_out_credit[5]`` into stop 2's south stage, through a 105 ps hold buffer
-       (HB4xp67) after the stage's AND2
-   * - static IR, row's share
-     - VDD 1.65% (11.5 mV) against 1.4% at a cell of the east end channel, x = 1,295.7 um
    * - flat timing
-     - setup 15.2 ps short on 24 local inputs at SS, hold 2.0 ps short on 22 paths from stop 7 into the east
-       stage at FF (table under Timing the row)
+     - setup 8.7 ps short at SS on 16 endpoints of the local flit's header bits (table under Timing the row);
+       hold met
    * - clock differences
-     - 22 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 86.9 ps) and 30 over the
-       36 ps allowed for hold at FF (to 52.5 ps)
+     - 20 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 92.9 ps) and 29 over the
+       36 ps allowed for hold at FF (to 65.1 ps); sign-off and flat timing meet setup and hold on every such pair
+   * - clock slew at TT
+     - not open, but thin: ``reset_stretch/stop_rst_n[1]``'s clock pin reads 59.8 ps against 60 ps, at the end of a
+       100 um leaf net, after its driver moved to SLVT
    * - timing models
      - the row's minimum clock tree path stands above its maximum (under Timing the row)
+   * - clean build
+     - both levels' sign-off comes from ``make signoff`` in a checkout that held the stop up to its timing ECO;
+       one run from a clean checkout is still to come
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.

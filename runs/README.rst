@@ -210,6 +210,16 @@ routing; runs that did not reach them read "not run".
      - 0 (router, converged in 19 iterations); 0 in the deck's 156 windows
      - 3,709 outside the stops
      - ``mesh_row-10.rst``
+   * - row-11, on stop-8's views, ECO keeping 10 ps of hold, clock slew stage (two sign-offs)
+     - ``mesh_row``
+     - GDS and SIGNOFF PASS, 31 passed (second sign-off; the first failed clock slew at TT on one pin)
+     - +6.58 (sign-off, extracted)
+     - 0
+     - +3.42 (FF, shift)
+     - 0
+     - 0 (router, converged in 16 iterations; ECO route retried once on DRT-1231); 0 in the deck's 156 windows
+     - 3,712.7 outside the stops
+     - ``mesh_row-11.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

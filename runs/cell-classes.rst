@@ -115,3 +115,43 @@ These buffers serve the function: the port budgets and the specification's minim
 tree cannot remove them while the reference register shares only the root with the capture registers, and no
 constraint of ours adds them. What a better tree can still take off is the tap offset, which the row's
 routing ECO now trims on the extracted row (record of run row-8).
+
+Runs stop-8 and row-11
+----------------------
+
+``make cell-classes`` on the routed stop of run stop-8 and the routed row of run row-11 first failed on six
+cells of the stop (``FAIL unclassified: 6 cells``): the hold buffers that the stop's local round puts at
+endpoint pins are named ``local_hold_<n>``, which the script did not know. It now counts them as hold buffers.
+
+.. list-table:: Routed cells by class
+   :header-rows: 1
+
+   * - class
+     - stop (run stop-8)
+     - row's own (run row-11)
+   * - logic
+     - 11,091 (1,213.8 um2)
+     - 5,563 (251.8 um2)
+   * - flops and latches
+     - 5,808 (2,116.2 um2)
+     - 5,391 (1,964.4 um2)
+   * - clock tree, clock gates included
+     - 1,411 (269.8 um2)
+     - 1,438 (255.8 um2)
+   * - hold buffers
+     - 5,144 (380.5 um2)
+     - 6,213 (626.3 um2)
+   * - other repair buffers
+     - 1,576 (172.0 um2)
+     - 356 (43.1 um2)
+   * - port buffers
+     - 1,389 (101.8 um2)
+     - 7,835 (571.3 um2)
+   * - counted, as sign-off counts placed cells
+     - 26,419 (4,254.1 um2)
+     - 26,796 (3,712.7 um2)
+
+The row's figures are from its build before the clock slew stage, which changed one cell's threshold voltage
+and no count. The hold buffers still serve the inbound link inputs and the stops' ingress registers, as in
+runs stop-7 and row-9: 928 of the stop's sit on paths from ``local_in_*`` and 2,575 of the row's on paths from
+``south_in_*`` into the south stages.

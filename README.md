@@ -10,25 +10,24 @@ under a power-virus load.
 
 ![Routed row](runs/mesh_row.png)
 
-The routed row of run row-9 (`make routed-pictures`): the whole row on top, then stop 3 with its north and
+The routed row of run row-11 (`make routed-pictures`): the whole row on top, then stop 3 with its north and
 south channels. Stops are grey, flops orange, hold buffers crimson, port buffers blue, the clock tree green and
 other logic grey; the M9 bump straps are purple and the M7 straps light blue. The boundary stages sit in the
 channels right over and under each stop's pins, and the local port buffers along the east half of the south
-channel. `runs/mesh_stop.png` is the routed stop of run stop-7.
+channel. `runs/mesh_stop.png` is the routed stop of run stop-8.
 
-**Status: the stop is signed off; the row is not yet. The RTL is frozen.** The stop reads SIGNOFF PASS (run
-stop-7), and a rebuild from a clean checkout with `make signoff` gave the same stop and the same verdict (run
-signoff-1, stopped by hand in the row's build). The row is routed with no router marker, clean in LVS and in the
-DRC windows run, and meets the slew limit with margin (run row-9, commit 751c8e7). Its sign-off passes every
-group but two: one credit input 1.4 ps short of setup at SS, and the row's share of static drop on VDD at the
-east end, 1.65% against 1.4%, which the narrower via stacks that cleared the router's last markers cost. Our own
-clock report and flat timing still fail. The local inputs' window is too narrow at both ends, and the design
-review's fix moves the stop's hold padding past the fanout (`doc/design_review.rst`, rows 20 to 22), which the
-stop does not carry yet. Every open item stands in `signoff/pending` with its figure. One `make signoff` run
-that signs off both levels in one call is still to come. The RTL is frozen as it stands since commit 7672890: a
-later change needs a reason from a report, a review or a failing test. CI runs the function checks (design,
-bench, coverage and mutants) on both levels, the stop's flow through placement and the early sign-off of both
-levels.
+**Status: both levels read SIGNOFF PASS; two of our own checks still fail, so the row is not released. The RTL
+is frozen.** The stop reads SIGNOFF PASS with setup +6.4 ps and hold +5.0 ps (run stop-8), and the row reads
+SIGNOFF PASS, 31 groups passed, with setup +6.6 ps and hold +3.4 ps, static drop 0.93% (VDD) and 1.18% (VSS)
+against 1.4%, and DRC, LVS and routing clean (run row-11, commit ac39486). Both came from `make signoff` in a
+checkout whose `build/` already held the stop up to its timing ECO, not from a clean checkout: the one clean
+run of both levels in one call is still to come (the stop's part alone took 9,766 s in run signoff-1). Our own
+flat timing of the row fails by 8.7 ps of setup at SS on 16 endpoints of the local flit's header bits, which
+the stop closes at 350 ps while the row delivers them at about 382 ps (design review, rows 21 and 23), and our
+clock report still finds stop-to-row clock differences over the plan's figures. Both stand in
+`signoff/pending` with their figures. The RTL is frozen as it stands since commit 7672890: a later change needs
+a reason from a report, a review or a failing test. CI runs the function checks (design, bench, coverage and
+mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
 
 ## Targets and results
 
@@ -36,29 +35,29 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO) | 909 ps, setup and hold met | setup +2.6 ps, hold +0.8 ps (FF) | stop-7, again in signoff-1 |
-| stop sign-off | SIGNOFF PASS | PASS (26 checks in stop-7, 28 in signoff-1; worst slew 0.273 ns against 0.32 ns) | stop-7 (b517b26), signoff-1 (513a506) |
-| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | stop-7 |
-| stop static IR at power-virus power | 1.0% (stop's share) | 0.83% (5.77 mV) | stop-7 |
+| mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +6.4 ps, hold +5.0 ps (FF); `local_in_valid` +14.5 ps at 395 ps | stop-8 |
+| stop sign-off | SIGNOFF PASS | PASS, 28 passed | stop-8 (77eb8a6), again in row-11's `make signoff` (ac39486) |
+| stop DRC, LVS, routing | clean | DRC, LVS and routing pass | stop-8 |
+| stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82%, VDD 0.37% | stop-8 |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 2.57% (VDD) | `scripts/ir_instances.sh` on stop-7 and row-9 |
-| row static IR at power-virus power | 1.4% (row's share) | VDD 1.65% at the east end (open), VSS passes | row-9 (751c8e7) |
-| row sign-off | SIGNOFF PASS | FAIL on slack (one credit input -1.4 ps at SS), IR open; every other group passes | row-9 (751c8e7) |
-| row setup and hold (sign-off, extracted) | met | setup -1.4 ps on 1 of 16,854 endpoints, hold met in both modes | row-9 |
-| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | row-9 |
+| row static IR at power-virus power | 1.4% (row's share) | VDD 0.93%, VSS 1.18% (one more VDD strap in each end channel; 1.65% in row-9) | row-11 (ac39486) |
+| row sign-off | SIGNOFF PASS | PASS, 31 passed (the first sign-off of the build failed one clock pin's slew at TT, 61.0 ps against 60; the clock slew stage took it to 59.8 ps) | row-11 (ac39486) |
+| row setup and hold (sign-off, extracted) | met | setup +6.6 ps, hold +3.4 ps (FF, `shift`) | row-11 |
+| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | row-11 |
 | row slew | at most 0.32 ns | 0.222 ns at SS, the hub's inputs 0.162 ns | row-8 |
 | row flat timing (own check) | met | FAIL: local setup -15.2 ps (24 endpoints), hold -2.0 ps (22 endpoints) | row-9 |
 | row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 22 pairs to 86.9 ps, 30 pairs to 52.5 ps | row-9 |
-| row scan shift (own check) | every chain shifts | PASS | row-9 |
+| row scan shift (own check) | every chain shifts | PASS | row-11 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 3.2% after the ECO, row 4.2% of its logic cells routed | stop-7, row-9 |
-| stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 65.9% routed | stop-7 |
-| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-9 |
-| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | row-9 |
-| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,222 routed | stop-7 |
-| row's own cells | 13,000 planned | 10,992 at synthesis, 26,770 routed (6,195 of them hold buffers) | row-9 |
-| power at power-virus activity | | row 80.3 mW, 70.7 mW of it in the stops; one stop 8.84 mW | row-8, stop-7 |
+| SLVT share | at most 32% of cells | stop 3.2% after the ECO, row 4.2% of its logic cells routed | stop-8, row-9 |
+| stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 66.2% routed | stop-8 |
+| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-11 |
+| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | row-11 |
+| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,419 routed (5,144 hold buffers) | stop-8 |
+| row's own cells | 13,000 planned | 10,992 at synthesis, 26,796 routed (6,213 of them hold buffers) | row-11 |
+| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | row-11, stop-8 |
 
 ## Using the repository
 
@@ -77,7 +76,7 @@ Other targets:
 | `make model` | model-checks the link protocol and the stop pipeline with rumur (outside CI, about 7 minutes) |
 | `make bench` | the testbench's runs on the row |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and our own checks (hours) |
-| `make mesh_stop-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | the stop's flow stages |
+| `make mesh_stop-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-local`, `-final` | the stop's flow stages |
 | `make mesh_stop-views` | the stop's abstract and timing views for the row, one OpenROAD session a corner |
 | `make mesh_row-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | the row's flow stages |
 | `make mesh_row-clock` | arrivals at the stop pins and the row's register taps |
