@@ -92,9 +92,13 @@ the stop's sign-off ran again beside the row's build, which ran the clock slew s
 Flat timing, against run row-9: ``local_in_valid`` no longer misses (it was -15.2 ps on 24 endpoints), and the
 hold misses from stop 7 into the east stage are gone (-2.0 ps on 22, now +1.7 ps worst over all paths). What
 misses now are the header bits, which the stop keeps at 350 ps (design review, row 23) while the row delivers
-them about 32 ps later than that. In run row-9 they met flat timing; whether the stop's local round (its hold
-repair ran again at a 10 ps margin over the whole stop) or the row's new tree took the difference has not been
-traced yet. The first build's own checks, run by the first ``make signoff`` before the second one replaced
+them about 32 ps later than that. The worst path, ``local_in_flit[138]`` into
+``stop0/ingress[4].bank.head_route[0][7]``, runs inside stop 0 exactly as in stop-7 (the same two hold buffers
+ahead of ``input200``, then route compute); the local round did not touch it. What moved is the row's clock:
+the budget's reference register, ``boundary[3].south_stage/inner_in_flit[44]``, is clocked at 619.9 ps at SS
+through a clock gate and five delay buffers, and stop 0 at the other end of the row. In run row-9 the same
+paths met flat timing, so the row's new tree took the difference; how much of it each branch moved has not
+been measured. The first build's own checks, run by the first ``make signoff`` before the second one replaced
 the row under it, read the same flat figures (-8.7 ps, TNS -64.0 ps) and the same clock report.
 
 That first ``make signoff`` was still running its IR and hand-off steps when the second began; it was stopped by
