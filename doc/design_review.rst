@@ -274,4 +274,5 @@ Row 23 comes from the first build of the fix that rows 20 and 21 accepted, read 
        header bits keep 350 ps in the stop; flat timing checks them at the row's real delivery, and every local
        setup miss that flat timing read in run row-9 was on ``local_in_valid``. The budgets of row 21 stand for
        the other local inputs.
-     - stop sign-off at the window (run stop-8, second build), ``scripts/flat_timing.sh`` on every local input
+     - stop sign-off at the window (run stop-8, second build), ``scripts/flat_timing.sh`` on every local input:
+       in run row-11 ``local_in_valid`` meets it and the header bits read 8.7 ps short at SS, still open

@@ -723,7 +723,8 @@ Local
    and pads the short branches past the fanout. The header bits of the local flit, ``local_in_flit[143:134]``,
    keep 350 ps: their branches into route compute and into the banks' gated registers carry the padding that
    hold needs on their own, and the first build read them 37 ps short at 395 ps (design review, row 23).
-   Flat timing of the row checks them at the row's real delivery.
+   Flat timing of the row checks them at the row's real delivery: in run row-11 it read ``local_in_valid``
+   met and the header bits 8.7 ps short at SS, which stays open.
 
 Flag and throttle
    ``starve_flag`` runs from the stop's flag register to the hub's register at the row's centre, up to about
