@@ -45,12 +45,16 @@ step stop_clocks scripts/clock_report.sh mesh_stop
 
 if [ $row_built = 1 ]; then
   step row_signoff signoff run signoff/mesh_row.toml
+  # The IR maps and the hand-off (which draws the maps again from its own
+  # parasitics, into the same folder) run one after the other, beside the
+  # other checks, which write folders of their own
+  ( step ir_instances scripts/ir_instances.sh; step handoff make handoff ) &
+  ir_and_handoff=$!
   step row_floorplan make mesh_row-check-floorplan
   step row_scan_shift scripts/scan_shift.sh mesh_row
   step row_clocks scripts/clock_report.sh mesh_row
   step flat_timing scripts/flat_timing.sh
-  step ir_instances scripts/ir_instances.sh
-  step handoff make handoff
+  wait $ir_and_handoff
 else
   tail -n 40 "$log/row_build.log"
   for name in row_signoff row_floorplan row_scan_shift row_clocks flat_timing ir_instances handoff; do
