@@ -365,10 +365,11 @@ IR per stop instance
 The IR limit is 3% per rail (21.0 mV at 0.70 V) at 1.25 times power-virus power, and it is held in every stop
 instance. ``scripts/ir_instances.sh`` takes each instance's own power-virus activity, scales the stop's map to
 1.25 times it, and adds the row grid's drop at that instance's pins at the same scale. Sign-off holds each
-level to its own share at power-virus power. The row's grid read VDD 1.65% (11.5 mV, at x = 1,295.7 um, over the
-1.4% limit) and VSS within it (run row-9), and the stop read VSS 0.83% and VDD 0.37% against 1.0% (run stop-7).
+level to its own share at power-virus power. The row's grid read VDD 0.93% and VSS 1.18% against 1.4% (run
+row-11, with one more VDD strap in each end channel; 1.65% on VDD in run row-9), and the stop read VSS 0.82% and
+VDD 0.37% against 1.0% (run stop-8).
 
-.. list-table:: Worst drop at 1.25 times power-virus power (run row-9, on the routed stop of run stop-7)
+.. list-table:: Worst drop at 1.25 times power-virus power (run row-11, on the routed stop of run stop-8)
    :header-rows: 1
 
    * - instance
@@ -377,9 +378,9 @@ level to its own share at power-virus power. The row's grid read VDD 1.65% (11.5
      - VSS (%)
      - VSS at x, y (um)
    * - ``stop0``
-     - 1.157
+     - 1.158
      - 66.3, 34.6
-     - 2.451
+     - 2.446
      - 5.4, 25.1
    * - ``stop1``
      - 0.988
@@ -387,24 +388,24 @@ level to its own share at power-virus power. The row's grid read VDD 1.65% (11.5
      - 0.875
      - 226.9, 34.8
    * - ``stop2``
-     - 1.231
+     - 1.232
      - 480.8, 28.6
-     - 1.064
+     - 1.066
      - 326.8, 25.1
    * - ``stop3``
-     - 1.221
+     - 1.222
      - 566.3, 45.9
-     - 1.033
+     - 1.034
      - 490.5, 25.1
    * - ``stop4``
-     - 1.206
+     - 1.208
      - 772.3, 27.5
-     - 1.217
+     - 1.218
      - 648.2, 25.1
    * - ``stop5``
      - 1.195
      - 869.8, 34.6
-     - 1.188
+     - 1.189
      - 808.9, 25.1
    * - ``stop6``
      - 0.928
@@ -412,15 +413,15 @@ level to its own share at power-virus power. The row's grid read VDD 1.65% (11.5
      - 0.865
      - 1,030.4, 34.8
    * - ``stop7``
-     - 2.125
+     - 2.119
      - 1,284.7, 28.6
-     - 0.908
+     - 0.911
      - 1,209.2, 45.6
    * - row's own cells
-     - 2.569
-     - 1,295.9, 33.5
-     - 1.888
-     - 0.3, 37.0
+     - 1.680
+     - 1,293.7, 29.2
+     - 1.895
+     - 0.4, 24.0
 
 Each figure is the instance's worst point with the row's drop at its nearest tap, and each lies where the hand-off's
 ``ir/worst.txt`` puts it, in um from the row's south-west corner. The limit is 3% on every line. The worst instance,

@@ -39,14 +39,14 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | stop sign-off | SIGNOFF PASS | PASS, 28 passed | stop-8 (77eb8a6), again in row-11's `make signoff` (ac39486) |
 | stop DRC, LVS, routing | clean | DRC, LVS and routing pass | stop-8 |
 | stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82%, VDD 0.37% | stop-8 |
-| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 2.57% (VDD) | `scripts/ir_instances.sh` on stop-7 and row-9 |
+| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 1.90% (VSS) | `scripts/ir_instances.sh` on stop-8 and row-11 |
 | row static IR at power-virus power | 1.4% (row's share) | VDD 0.93%, VSS 1.18% (one more VDD strap in each end channel; 1.65% in row-9) | row-11 (ac39486) |
 | row sign-off | SIGNOFF PASS | PASS, 31 passed (the first sign-off of the build failed one clock pin's slew at TT, 61.0 ps against 60; the clock slew stage took it to 59.8 ps) | row-11 (ac39486) |
 | row setup and hold (sign-off, extracted) | met | setup +6.6 ps, hold +3.4 ps (FF, `shift`) | row-11 |
 | row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | row-11 |
 | row slew | at most 0.32 ns | 0.222 ns at SS, the hub's inputs 0.162 ns | row-8 |
-| row flat timing (own check) | met | FAIL: local setup -15.2 ps (24 endpoints), hold -2.0 ps (22 endpoints) | row-9 |
-| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 22 pairs to 86.9 ps, 30 pairs to 52.5 ps | row-9 |
+| row flat timing (own check) | met | FAIL: setup -8.7 ps on 16 endpoints of the local flit's header bits; hold met (+1.7 ps) | row-11 |
+| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 20 pairs to 92.9 ps, 29 pairs to 65.1 ps | row-11 |
 | row scan shift (own check) | every chain shifts | PASS | row-11 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
