@@ -88,6 +88,16 @@ the stop's sign-off ran again beside the row's build, which ran the clock slew s
      - FLAT TIMING FAIL in ``func`` at SS: -8.7 ps on 16 endpoints (TNS -62.8 ps), ``local_in_flit[138]`` into
        ``stop0/ingress[4].bank.head_route[0][7]`` and the other header bits; hold +1.7 ps at FF; ``shift`` passes
      - 376 s
+   * - ``ir_instances``
+     - IR INSTANCES PASS: worst stop0 VSS 2.446% (1.026% its own, 1.449% the row's), stop7 VDD 2.119%, the row's
+       own cells VSS 1.895% and VDD 1.680% (2.569% in run row-9); limit 3%
+     - 665 s
+   * - ``handoff``
+     - HANDOFF PASS: every view written and read back (``build/handoff``), IR maps drawn again from the hand-off's
+       TT parasitics
+     - 737 s
+
+The call ended with ``make`` failing (exit 2) on the two own checks that fail, after every step had run.
 
 Flat timing, against run row-9: ``local_in_valid`` no longer misses (it was -15.2 ps on 24 endpoints), and the
 hold misses from stop 7 into the east stage are gone (-2.0 ps on 22, now +1.7 ps worst over all paths). What

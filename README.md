@@ -48,6 +48,7 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | row flat timing (own check) | met | FAIL: setup -8.7 ps on 16 endpoints of the local flit's header bits; hold met (+1.7 ps) | row-11 |
 | row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 20 pairs to 92.9 ps, 29 pairs to 65.1 ps | row-11 |
 | row scan shift (own check) | every chain shifts | PASS | row-11 |
+| hand-off views (own check) | every view written and read back | HANDOFF PASS | row-11 |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
