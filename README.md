@@ -29,6 +29,13 @@ clock report still finds stop-to-row clock differences over the plan's figures. 
 a reason from a report, a review or a failing test. CI runs the function checks (design, bench, coverage and
 mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
 
+Known weaknesses, besides the open items in `signoff/pending`: one register clock pin
+(`reset_stretch/stop_rst_n[1]`) meets the 60 ps clock slew limit at TT by 0.2 ps, at the end of a 100 um leaf
+net, after its driver moved to SLVT (run row-11); the ECO steps that find changed nets, legalize the new cells
+and route them again stand in three scripts (`flow/eco/route_eco.tcl`, `flow/mesh_row/route_eco.tcl` and
+`flow/eco/eco_steps.tcl`, which only the stop's local round uses yet), and the stop's two routing retry loops
+repeat each other in `flow/mesh_stop/rules.mk`; the first two were left as they were last proven.
+
 ## Targets and results
 
 Figures name the run that made them; `runs/README.rst` has the run table.
