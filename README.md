@@ -21,7 +21,8 @@ is frozen.** The stop reads SIGNOFF PASS with setup +6.4 ps and hold +5.0 ps (ru
 SIGNOFF PASS, 31 groups passed, with setup +6.6 ps and hold +3.4 ps, static drop 0.93% (VDD) and 1.18% (VSS)
 against 1.4%, and DRC, LVS and routing clean (run row-11, commit ac39486). Both came from `make signoff` in a
 checkout whose `build/` already held the stop up to its timing ECO, not from a clean checkout: the one clean
-run of both levels in one call is still to come (the stop's part alone took 9,766 s in run signoff-1). Our own
+run of both levels in one call is still to come (the stop's build alone took 9,766 s in run signoff-1, before
+the local round, which adds about 1,600 s). Our own
 flat timing of the row fails by 8.7 ps of setup at SS on 16 endpoints of the local flit's header bits, which
 the stop closes at 350 ps while the row delivers them at about 382 ps (design review, rows 21 and 23), and our
 clock report still finds stop-to-row clock differences over the plan's figures. Both stand in
