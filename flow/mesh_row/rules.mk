@@ -31,11 +31,13 @@ MESH_ROW_VIEWS = $(addprefix $(MESH_ROW_VIEWS_DIR)/,mesh_stop.lef mesh_stop_slow
 
 # Stamp: hashes of the prerequisites and of the files given, and the stage's
 # own settings from this file (the second argument), so that editing any
-# other line here reruns nothing
+# other line here reruns nothing. The settings are written with paths
+# relative to the checkout, so that the same build in another checkout
+# reruns nothing either.
 define mesh_row_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out mesh_row_force,$^) $(1) > $@.new
-	@$(if $(2),echo 'settings: $(2)' >> $@.new)
+	@$(if $(2),echo 'settings: $(subst $(CURDIR)/,,$(2))' >> $@.new)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -260,11 +262,23 @@ $(MESH_ROW_BUILD)/clock_slew.odb: $(MESH_ROW_STAMPS)/clock_slew.sha
 	  run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/clock_slew.tcl RUN_LOG_NAME_STEM=5_7_clock_slew_apply
 	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
 
+# Local port buffers (flow/mesh_row/local_ports.tcl): the port buffers of the
+# local inputs that the stop closes at 350 ps move to SLVT on the routed row,
+# which needs no new routing
+$(MESH_ROW_STAMPS)/local_ports.sha: $(MESH_ROW_BUILD)/clock_slew.odb flow/mesh_row/local_ports.tcl mesh_row_force
+	$(call mesh_row_stamp,)
+
+$(MESH_ROW_BUILD)/local_ports.odb: $(MESH_ROW_STAMPS)/local_ports.sha
+	cp $(MESH_ROW_BUILD)/clock_slew.odb $(MESH_ROW_ECO_RESULTS)/5_route.odb
+	$(MESH_ROW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/local_ports.tcl \
+	  RUN_LOG_NAME_STEM=5_8_local_ports
+	cp $(MESH_ROW_ECO_RESULTS)/5_route.odb $@
+
 # Metal fill, extraction, the final report and the GDS with the stop's merged
 # in, on the repaired row
 mesh_row-final: $(MESH_ROW_BUILD)/final.gds
 
-$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/clock_slew.odb $(MESH_ROW_CONFIG) \
+$(MESH_ROW_STAMPS)/final.sha: $(MESH_ROW_BUILD)/local_ports.odb $(MESH_ROW_CONFIG) \
     $(addprefix flow/mesh_row/,layer_rc.tcl net_names.tcl abutment_wires.tcl final_report_setup.tcl) \
     $(MESH_ROW_VIEWS_DIR)/mesh_stop.gds mesh_row_force
 	$(call mesh_row_stamp,)
