@@ -1,5 +1,5 @@
 # Local round on the routed stop, after the timing ECO (design review, rows
-# 20 and 21)
+# 20, 21, 23 and 24)
 #
 # Up to the routed ECO the local inputs are closed at 350 ps, and hold repair
 # padded each of them at the port, ahead of the fanout: on local_in_valid two
@@ -10,7 +10,11 @@
 # less than LOCAL_SETUP_MARGIN it takes the hold buffers off the stretch from
 # the pin to the first fanout, holds that stretch with dont_touch, and repairs
 # hold again, so that the padding lands on the branches that need it. Setup
-# paths still within the margin are then sized. Only the new and resized cells
+# paths still within the margin are then sized. The inputs that the window
+# names in local_window_padded (the header bits of the local flit) keep their
+# padding: their own branches need it, and its buffers are the repeaters of
+# the wire from the pin, so the sizing alone closes them (run stop-8 read
+# -37.0 ps on them with the padding taken off). Only the new and resized cells
 # move, and the nets they touch are routed again.
 #
 # The first session (local_extract.tcl) extracted the routed stop and wrote
@@ -29,6 +33,9 @@ if { $retry } {
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(LOCAL_WINDOW_SDC)
+if { ![info exists local_window_padded] } {
+  utl::error FLW 942 "$::env(LOCAL_WINDOW_SDC) names no inputs that keep their padding (local_window_padded)."
+}
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_7_local.spef
@@ -122,6 +129,11 @@ if { !$retry } {
   foreach port [get_ports -filter "direction == input" local_*] {
     set name [get_full_name $port]
     set slack [port_setup_slack $port]
+    if { $name in $local_window_padded } {
+      # Its padding stays; the sizing below closes it
+      puts [format "Local round: %s setup %.1f ps, keeps its hold padding" $name $slack]
+      continue
+    }
     if { $slack >= $margin } { continue }
     lassign [pin_stretch [$block findBTerm $name]] nets holds
     puts [format "Local round: %s setup %.1f ps, %d hold buffers before its fanout" $name $slack [llength $holds]]
@@ -215,7 +227,7 @@ if { !$retry } {
   }
   repair_timing -setup -setup_margin $margin -sequence {sizeup} -skip_pin_swap
 
-  foreach name $targets {
+  foreach name [concat $targets $local_window_padded] {
     puts [format "Local round: %s setup %.1f ps after the changes" $name [port_setup_slack [get_ports $name]]]
   }
   local_report "after the changes, the changed nets without parasitics"
@@ -223,7 +235,7 @@ if { !$retry } {
   if { [info exists ::env(LOCAL_DRY_RUN)] } {
     puts "Local round: dry run, nothing routed or written"
     estimate_parasitics -placement
-    foreach name $targets {
+    foreach name [concat $targets $local_window_padded] {
       puts [format "Local round: %s setup %.1f ps, every net estimated from placement" $name [port_setup_slack [get_ports $name]]]
     }
     local_report "every net estimated from placement"
