@@ -276,3 +276,16 @@ Row 23 comes from the first build of the fix that rows 20 and 21 accepted, read 
        the other local inputs.
      - stop sign-off at the window (run stop-8, second build), ``scripts/flat_timing.sh`` on every local input:
        in run row-11 ``local_in_valid`` meets it and the header bits read 8.7 ps short at SS, still open
+   * - 24
+     - With the header bits at 350 ps in the stop (row 23), flat timing of run row-11 read them up to 8.7 ps short
+       at SS, and ``local_out_ready`` into the banks' credit and route registers 6.6 ps short. On the row alone,
+       SLVT port buffers on all 88 such pins left ``local_in_flit[285]`` (stop 1's bit 141, whose port buffer was
+       SLVT already) at -0.01 ps, and BUFx4 port buffers were slower, by their load on the port's driver. The
+       limit is inside the stop: the path from the pin into route compute carries a 91 ps AO33 with a fanout of
+       eight that nothing sized, since it met 350 ps.
+     - moderate
+     - The header bits take 395 ps like the other local inputs and keep their padding ahead of the fanout; the
+       local round closes them by sizing alone (on run stop-8's routed ECO, a dry run read them from -30.6 to
+       +13.7 ps at SS). ``local_out_ready`` keeps 350 ps for its feedthrough, and the row moves its eight port
+       buffers to SLVT (``flow/mesh_row/local_ports.tcl``), which read +3.7 ps in flat timing of run row-11.
+     - stop sign-off at the window, ``scripts/flat_timing.sh`` on every local input (run row-13)

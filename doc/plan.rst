@@ -721,10 +721,14 @@ Local
    the window (``constraints/mesh_stop/local_window.sdc``), and the round takes the hold padding off the
    stretch from each local pin that misses it to its first fanout, moves that pin's port buffer to the pin,
    and pads the short branches past the fanout. The header bits of the local flit, ``local_in_flit[143:134]``,
-   keep 350 ps: their branches into route compute and into the banks' gated registers carry the padding that
-   hold needs on their own, and the first build read them 37 ps short at 395 ps (design review, row 23).
-   Flat timing of the row checks them at the row's real delivery: in run row-11 it read ``local_in_valid``
-   met and the header bits 8.7 ps short at SS, which stays open.
+   keep their padding: their branches into route compute and into the banks' gated registers carry the padding
+   that hold needs on their own, its buffers carry the signal from the pin, and the first build, which took it
+   off, read them 37 ps short at 395 ps (design review, row 23). At 350 ps they read 8.7 ps short in flat
+   timing of run row-11. They now take 395 ps with their padding in place, and the round closes them by sizing
+   their paths into route compute, which nothing had sized while they met 350 ps (row 24). ``local_out_ready``
+   keeps 350 ps for its feedthrough; its paths into the banks' registers read 6.6 ps short in flat timing of run
+   row-11, and the row gives its eight port buffers the SLVT cell (``flow/mesh_row/local_ports.tcl``), about
+   8 ps faster there.
 
 Flag and throttle
    ``starve_flag`` runs from the stop's flag register to the hub's register at the row's centre, up to about
