@@ -1,6 +1,7 @@
 # Row clock after the tree: taps balanced to the stops, then repair
 
 source $::env(ROW_FLOW_DIR)/clock_arrivals.tcl
+source $::env(ROW_FLOW_DIR)/clock_leaves.tcl
 
 proc ::report_row_timing {} {
   report_clock_skew -setup -include_internal_latency
@@ -10,6 +11,10 @@ proc ::report_row_timing {} {
   report_worst_slack -min
   report_tns -min
 }
+
+# Tree buffers beside the registers they drive, before anything is measured
+center_clock_leaves
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -193,8 +198,17 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $net
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $net
-  # Beside the tap it sat on, so that the trunk's leaf net takes no new wire
-  lassign [$tap getLocation] x y
+  # Halfway between the tap it sat on and the latch. Beside the tap, its
+  # output ran to the latch alone: in the row rebuilt on run stop-9's stop,
+  # clock_lockup_9 at (1209.2, 50.2) um drove the chain 9 latch 85 um east,
+  # which read 63.3 ps of slew at TT on the routed row, and the chain 10
+  # latch beside it read 57.9 ps (sign-off's limit 60 ps, the find step's
+  # lower). Halfway, each of the buffer's two wires takes half the
+  # run; its delay chain below is placed with it.
+  lassign [$tap getLocation] tap_x tap_y
+  lassign [$inst getLocation] latch_x latch_y
+  set x [expr { ($tap_x + $latch_x) / 2 }]
+  set y [expr { ($tap_y + $latch_y) / 2 }]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set lockups $name [dict create latch [$inst getName] stop [dict get $taps [$tap getName] stop]]
