@@ -288,4 +288,5 @@ Row 23 comes from the first build of the fix that rows 20 and 21 accepted, read 
        local round closes them by sizing alone (on run stop-8's routed ECO, a dry run read them from -30.6 to
        +13.7 ps at SS). ``local_out_ready`` keeps 350 ps for its feedthrough, and the row moves its eight port
        buffers to SLVT (``flow/mesh_row/local_ports.tcl``), which read +3.7 ps in flat timing of run row-11.
-     - stop sign-off at the window, ``scripts/flat_timing.sh`` on every local input (run row-13)
+     - stop sign-off at the window: SIGNOFF PASS, header bits met (run stop-9); ``scripts/flat_timing.sh`` on every
+       local input not yet run, since run row-12 stopped at the row's clock slew stage

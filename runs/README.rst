@@ -220,6 +220,26 @@ routing; runs that did not reach them read "not run".
      - 0 (router, converged in 16 iterations; ECO route retried once on DRT-1231); 0 in the deck's 156 windows
      - 3,712.7 outside the stops
      - ``mesh_row-11.rst``
+   * - stop-9, the header bits at 395 ps with their padding kept (local round on stop-7's routed ECO stop)
+     - ``mesh_stop``
+     - GDS and SIGNOFF PASS, 28 passed
+     - +8.43 (sign-off, extracted)
+     - 0
+     - +4.55 (FF)
+     - 0
+     - 0 (router; the round's reroute 830 ... 0)
+     - 6,508.5 (die)
+     - ``mesh_stop-9.rst``
+   * - row-12, on stop-9's views
+     - ``mesh_row``
+     - routing ECO; stopped at the clock slew stage (3 clock pins over, worst 73.7 ps at TT, 72.5 ps at SLVT)
+     - not run (sign-off)
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - not read
+     - ``mesh_row-12.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

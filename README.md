@@ -26,13 +26,18 @@ the local round, which adds about 1,600 s). Our own
 flat timing of the row fails by 8.7 ps of setup at SS on 16 endpoints of the local flit's header bits, which
 the stop closes at 350 ps while the row delivers them at about 382 ps (design review, rows 21 and 23), and our
 clock report still finds stop-to-row clock differences over the plan's figures. Both stand in
-`signoff/pending` with their figures. The RTL is frozen as it stands since commit 7672890: a later change needs
+`signoff/pending` with their figures. Since then the stop takes the header bits at 395 ps and reads SIGNOFF PASS
+with setup +8.43 ps and hold +4.55 ps (run stop-9, commit 4833711), but the row built on it stopped at its clock
+slew stage, with three register clock pins over 60 ps at TT, worst 73.7 ps (run row-12), so the row's sign-off
+and our own checks were not run on it; the figures of the row above are run row-11's, on stop-8. The tree step
+now keeps leaf and lockup buffers near their loads (commit bd6604b), which has not yet been built on the row.
+The RTL is frozen as it stands since commit 7672890: a later change needs
 a reason from a report, a review or a failing test. CI runs the function checks (design, bench, coverage and
 mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
 
-Known weaknesses, besides the open items in `signoff/pending`: one register clock pin
-(`reset_stretch/stop_rst_n[1]`) meets the 60 ps clock slew limit at TT by 0.2 ps, at the end of a 100 um leaf
-net, after its driver moved to SLVT (run row-11); the ECO steps that find changed nets, legalize the new cells
+Known weaknesses, besides the open items in `signoff/pending`: in run row-11 one register clock pin
+(`reset_stretch/stop_rst_n[1]`) met the 60 ps clock slew limit at TT by 0.2 ps, at the end of a 100 um leaf
+net, after its driver moved to SLVT, and in run row-12 the same pin read 73.7 ps (see above); the ECO steps that find changed nets, legalize the new cells
 and route them again stand in three scripts (`flow/eco/route_eco.tcl`, `flow/mesh_row/route_eco.tcl` and
 `flow/eco/eco_steps.tcl`, which only the stop's local round uses yet), and the stop's two routing retry loops
 repeat each other in `flow/mesh_stop/rules.mk`; the first two were left as they were last proven.
