@@ -240,6 +240,17 @@ routing; runs that did not reach them read "not run".
      - 0 (router)
      - not read
      - ``mesh_row-12.rst``
+   * - signoff-2, ``make signoff`` from a clean checkout of 1832f09
+     - both
+     - the stop's timing ECO, third routing session, 5 h 15 min after the start (detailed route as in stop-7,
+       2 h 25 min); the row, sign-off and own checks not reached
+     - not run (sign-off)
+     - not run
+     - not run
+     - 0 (stop)
+     - 0 (stop's router)
+     - 6,508.5 (die, stop)
+     - ``signoff-2.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

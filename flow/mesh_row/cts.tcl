@@ -198,18 +198,16 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $net
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $net
-  # Halfway between the tap it sat on and the latch. Beside the tap, its
-  # output ran to the latch alone: in the row rebuilt on run stop-9's stop,
-  # clock_lockup_9 at (1209.2, 50.2) um drove the chain 9 latch 85 um east,
-  # which read 63.3 ps of slew at TT on the routed row, and the chain 10
-  # latch beside it read 57.9 ps (sign-off's limit 60 ps, the find step's
-  # lower). Halfway, each of the buffer's two wires takes half the
-  # run; its delay chain below is placed with it.
-  lassign [$tap getLocation] tap_x tap_y
+  # Beside the latch. Beside the tap, its output ran to the latch alone: in
+  # the row rebuilt on run stop-9's stop, clock_lockup_9 at (1209.2, 50.2) um
+  # drove the chain 9 latch in the east end channel, 85 um east, which read
+  # 63.3 ps of slew at TT on the routed row (sign-off's limit 60 ps, the find
+  # step's 55). Put halfway, over a stop, the legalizer took it back to the
+  # north channel by its tap, still 65 um from the latch. Here the long wire
+  # ends at the buffer's input, which no clock pin limit counts, and the
+  # delay chain below is placed with the buffer.
   lassign [$inst getLocation] latch_x latch_y
-  set x [expr { ($tap_x + $latch_x) / 2 }]
-  set y [expr { ($tap_y + $latch_y) / 2 }]
-  $buffer setLocation $x $y
+  $buffer setLocation $latch_x $latch_y
   $buffer setPlacementStatus PLACED
   dict set lockups $name [dict create latch [$inst getName] stop [dict get $taps [$tap getName] stop]]
   # The tap's report leaves the latch out from here on
