@@ -108,5 +108,9 @@ The time goes to detailed routing. The stop's own route took 145 minutes here an
 machine, and each of the timing ECO's routing sessions takes 50 to 65 minutes, two of which end on DRT-1231,
 on the same pins in both runs, since the build repeats exactly. For the one call to fit, those two sessions
 must go, for example by clearing the wires of the nets that the retry clears before the first session rather
-than after a failed one. The route's first four iterations ran beside a four-thread build in another checkout,
-so how much of its time that cost is not known; the call should have the machine to itself.
+than after a failed one. The cause is not in the ECO's edits: in the database that the second session wrote,
+none of the cells within 0.6 um of the four flops is new, moved, resized or swapped to another threshold
+voltage, and the four are plain ``SDFHx1_ASAP7_75t_L`` flops among others of their kind.
+
+The route's first four iterations ran beside a four-thread build in another checkout, so how much of its time
+that cost is not known. The call should have the machine to itself.
