@@ -354,10 +354,11 @@ since the views carry no variation inside a stop.
      - not reported apart
      - setup +73.0 ps (SS)
 
-The stop closes ``local_in_valid`` and the other local inputs that end at a register or clock gate at 395 ps,
-which covers the row's delivery of about 382 ps, but keeps 350 ps on the header bits (design review, row 23).
-Until that is closed, the header bits close flat only if the chip's side takes at most about 311 ps at SS,
-not 320.
+The stop of run stop-8, under the row of these figures, closes ``local_in_valid`` and the other local inputs
+that end at a register or clock gate at 395 ps, which covers the row's delivery of about 382 ps, but keeps
+350 ps on the header bits (design review, row 23). On that row the header bits close flat only if the chip's
+side takes at most about 311 ps at SS, not 320. The stop of run stop-9 closes the header bits at 395 ps too
+(design review, row 24), with setup +8.43 ps, but no row built on it has reached sign-off or flat timing yet.
 
 IR per stop instance
 --------------------
@@ -444,13 +445,16 @@ Each item stands in ``signoff/pending`` with its figure. All are from run row-11
      - 20 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 92.9 ps) and 29 over the
        36 ps allowed for hold at FF (to 65.1 ps); sign-off and flat timing meet setup and hold on every such pair
    * - clock slew at TT
-     - not open, but thin: ``reset_stretch/stop_rst_n[1]``'s clock pin reads 59.8 ps against 60 ps, at the end of a
-       100 um leaf net, after its driver moved to SLVT
+     - met on this row, but thin: ``reset_stretch/stop_rst_n[1]``'s clock pin reads 59.8 ps against 60 ps, at the
+       end of a 100 um leaf net, after its driver moved to SLVT. The row rebuilt on run stop-9 read 73.7 ps there
+       (run row-12). The tree step now keeps leaf and lockup buffers by their registers, which a trial build
+       shows only before routing (run signoff-2)
    * - timing models
      - the row's minimum clock tree path stands above its maximum (under Timing the row)
    * - clean build
      - both levels' sign-off comes from ``make signoff`` in a checkout that held the stop up to its timing ECO;
-       one run from a clean checkout is still to come
+       one run from a clean checkout is still to come. Run signoff-2 showed that as the flow stands it takes
+       longer than one working session on this machine (the stop alone over 5 hours)
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.
