@@ -44,7 +44,11 @@ Known weaknesses, besides the open items in `signoff/pending`: in run row-11 one
 net, after its driver moved to SLVT, and in run row-12 the same pin read 73.7 ps (see above); the ECO steps that find changed nets, legalize the new cells
 and route them again stand in three scripts (`flow/eco/route_eco.tcl`, `flow/mesh_row/route_eco.tcl` and
 `flow/eco/eco_steps.tcl`, which only the stop's local round uses yet), and the stop's two routing retry loops
-repeat each other in `flow/mesh_stop/rules.mk`; the first two were left as they were last proven.
+repeat each other in `flow/mesh_stop/rules.mk`; the first two were left as they were last proven. The swap of a
+routed cell to its SLVT twin is also written twice, in `flow/mesh_row/clock_slew.tcl` and
+`flow/mesh_row/local_ports.tcl`. The row's tree step does not split a leaf whose registers lie in both channels:
+in the trial of run signoff-2, `clkbuf_1_0__f_clock_registers_4` drove 13 registers on both sides of stop 4,
+the farthest 53.6 um away.
 
 ## Targets and results
 
