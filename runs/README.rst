@@ -242,8 +242,8 @@ routing; runs that did not reach them read "not run".
      - ``mesh_row-12.rst``
    * - signoff-2, ``make signoff`` from a clean checkout of 1832f09
      - both
-     - the stop's timing ECO, third routing session, 5 h 15 min after the start (detailed route as in stop-7,
-       2 h 25 min); the row, sign-off and own checks not reached
+     - the end of the stop's timing ECO, 5 h 51 min after the start (detailed route as in stop-7, 2 h 25 min;
+       three ECO routing sessions); the row, sign-off and own checks not reached
      - not run (sign-off)
      - not run
      - not run

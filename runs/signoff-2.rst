@@ -6,9 +6,9 @@ Run signoff-2: make signoff from a clean checkout of 1832f09
 clean run of both levels with the stop's local round and the row's clock leaf step (commit bd6604b), and it was
 to be the end-to-end run of the closure: SIGNOFF PASS at both levels and every own check.
 
-What it showed is that the call does not fit in one working session on this machine as the flow stands. After
-5 h 15 min the stop's build was still in its timing ECO, in the third of the routing sessions that DRT-1231
-forces, with the local round and the final stage still to come. The row's build (about 106 minutes in run
+What it showed is that the call does not fit in one working session on this machine as the flow stands. The
+stop's build reached the end of its timing ECO 5 h 51 min after the start, after the three routing sessions
+that DRT-1231 forces, with the local round and the final stage still to come. The row's build (about 106 minutes in run
 row-12), the row's sign-off and every own check of the row could not finish in the time left, so this record
 has no result of the row.
 
@@ -42,12 +42,12 @@ counts, so here only its time is new.
      - stopped on DRT-1231 in its third iteration at ``ingress[3].bank.entry[3].flit[90]`` and
        ``ingress[4].bank.entry[0].flit[126]``, as in run stop-7
    * - timing ECO, second routing session
-     - 65 min
+     - 51 min
      - stopped on DRT-1231 in its third iteration at the scan inputs of
        ``egress[3].queue.entry[1].flit[84]`` and ``egress[2].queue.entry[1].flit[33]``, as in run stop-7
    * - timing ECO, third routing session
-     - started at 22:57
-     - in run stop-7 this session routed clean
+     - 63 min
+     - routed clean (963, 615, 599, 7, 0), as in run stop-7, 5 h 51 min after the start
 
 The detailed route's first four iterations (21, 30, 27 and 19 minutes) ran while a trial build of the row used
 four more threads on the same machine (below). The timing ECO's first session ran with nothing beside it and
@@ -100,12 +100,12 @@ was read on an extracted row.
 Not run
 -------
 
-Nothing after the stop's timing ECO had run when this record was written: the stop's local round and final
+Nothing after the stop's timing ECO had finished when this record was written: the stop's local round and final
 stage, the stop's sign-off, floorplan check, scan shift and clock report, the row's build and sign-off, flat
 timing, the clock report, the IR of every instance and ``make handoff``.
 
 The time goes to detailed routing. The stop's own route took 145 minutes here and 83 in run stop-7, on another
-machine, and each of the timing ECO's routing sessions takes 50 to 65 minutes, two of which end on DRT-1231,
+machine, and each of the timing ECO's routing sessions takes 49 to 63 minutes, two of which end on DRT-1231,
 on the same pins in both runs, since the build repeats exactly. For the one call to fit, those two sessions
 must go, for example by clearing the wires of the nets that the retry clears before the first session rather
 than after a failed one. The cause is not in the ECO's edits: in the database that the second session wrote,

@@ -33,8 +33,8 @@ and our own checks were not run on it; the figures of the row above are run row-
 now moves leaf buffers to their registers (commit bd6604b) and puts each lockup buffer beside its latch, which
 a trial build of the row shows at the tree and global route only (run signoff-2). The one clean run of both
 levels in one call does not yet fit in a working session on this machine: in run signoff-2 (commit 1832f09)
-the stop's build alone was still in its timing ECO after 4.5 hours, with its detailed route at 2 h 25 min and
-each ECO routing session at about 50 minutes, so the row and every own check of the row did not run.
+the stop's build alone took 5 h 51 min to the end of its timing ECO, with its detailed route at 2 h 25 min and
+three ECO routing sessions of 49 to 63 minutes, so the row and every own check of the row did not run.
 The RTL is frozen as it stands since commit 7672890: a later change needs
 a reason from a report, a review or a failing test. CI runs the function checks (design, bench, coverage and
 mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
