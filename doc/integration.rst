@@ -454,7 +454,10 @@ Each item stands in ``signoff/pending`` with its figure. All are from run row-11
    * - clean build
      - both levels' sign-off comes from ``make signoff`` in a checkout that held the stop up to its timing ECO;
        one run from a clean checkout is still to come. Run signoff-2 showed that as the flow stands it takes
-       longer than one working session on this machine (the stop alone over 5 hours)
+       longer than one working session on this machine (the stop alone over 5 hours). The ECO's routing now
+       avoids the two sessions that DRT-1231 cost there (run stop-eco-route), and run signoff-3 took the stop
+       on from that run's database to SIGNOFF PASS at commit 1263102, with the row still building when this
+       was written
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.

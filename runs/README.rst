@@ -251,6 +251,27 @@ routing; runs that did not reach them read "not run".
      - 0 (stop's router)
      - 6,508.5 (die, stop)
      - ``signoff-2.rst``
+   * - signoff-3, ``make signoff`` on signoff-2's database at 1263102
+     - both
+     - stop: GDS and SIGNOFF PASS, 27 passed, also with ``--release``; row: detailed route, still running
+       when recorded
+     - +8.43 (stop, sign-off, extracted)
+     - 0
+     - +4.55 (FF, stop)
+     - 0 (stop)
+     - 0 (stop's router; the local round's reroute 830 ... 0)
+     - 6,508.5 (die, stop)
+     - ``signoff-3.rst``
+   * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
+     - ``mesh_stop``
+     - ECO detailed route, one session, routed clean (three sessions in signoff-2)
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 0 (router: 980, 615, 600, 8, 1, 0)
+     - 6,508.5 (die)
+     - ``stop-eco-route.rst``
    * - row-1 (trial)
      - ``mesh_row``
      - detailed placement

@@ -34,7 +34,14 @@ now moves leaf buffers to their registers (commit bd6604b) and puts each lockup 
 a trial build of the row shows at the tree and global route only (run signoff-2). The one clean run of both
 levels in one call does not yet fit in a working session on this machine: in run signoff-2 (commit 1832f09)
 the stop's build alone took 5 h 51 min to the end of its timing ECO, with its detailed route at 2 h 25 min and
-three ECO routing sessions of 49 to 63 minutes, so the row and every own check of the row did not run.
+three ECO routing sessions of 49 to 63 minutes, so the row and every own check of the row did not run. Run
+signoff-3 went on from that database at commit 1263102. The stop repeated run stop-9 exactly and read SIGNOFF
+PASS, also with `--release`, but the row's build was still in detailed routing when this was written (its
+first iteration took 38 min on this machine), so release 1.0 waits on that row. Two of the stop's three ECO
+routing sessions were lost to nets whose wires meet on one of their pins exactly on a gcell line, which stops
+the router with DRT-1231 in a later session. The ECO's routing step now takes the wires off such nets first,
+and on signoff-2's database the stop's ECO then routed clean in one session (run stop-eco-route); the builds
+of run signoff-3 ran without that step.
 The RTL is frozen as it stands since commit 7672890: a later change needs
 a reason from a report, a review or a failing test. CI runs the function checks (design, bench, coverage and
 mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
