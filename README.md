@@ -14,37 +14,44 @@ The routed row of run row-11 (`make routed-pictures`): the whole row on top, the
 south channels. Stops are grey, flops orange, hold buffers crimson, port buffers blue, the clock tree green and
 other logic grey; the M9 bump straps are purple and the M7 straps light blue. The boundary stages sit in the
 channels right over and under each stop's pins, and the local port buffers along the east half of the south
-channel. `runs/mesh_stop.png` is the routed stop of run stop-8.
+channel. `runs/mesh_stop.png` is the routed stop of run signoff-3.
 
-**Status: both levels read SIGNOFF PASS; two of our own checks still fail, so the row is not released. The RTL
-is frozen.** The stop reads SIGNOFF PASS with setup +6.4 ps and hold +5.0 ps (run stop-8), and the row reads
-SIGNOFF PASS, 31 groups passed, with setup +6.6 ps and hold +3.4 ps, static drop 0.93% (VDD) and 1.18% (VSS)
-against 1.4%, and DRC, LVS and routing clean (run row-11, commit ac39486). Both came from `make signoff` in a
-checkout whose `build/` already held the stop up to its timing ECO, not from a clean checkout: the one clean
-run of both levels in one call is still to come (the stop's build alone took 9,766 s in run signoff-1, before
-the local round, which adds about 1,600 s). Our own
-flat timing of the row fails by 8.7 ps of setup at SS on 16 endpoints of the local flit's header bits, which
-the stop closes at 350 ps while the row delivers them at about 382 ps (design review, rows 21 and 23), and our
-clock report still finds stop-to-row clock differences over the plan's figures. Both stand in
-`signoff/pending` with their figures. Since then the stop takes the header bits at 395 ps and reads SIGNOFF PASS
-with setup +8.43 ps and hold +4.55 ps (run stop-9, commit 4833711), but the row built on it stopped at its clock
-slew stage, with three register clock pins over 60 ps at TT, worst 73.7 ps (run row-12), so the row's sign-off
-and our own checks were not run on it; the figures of the row above are run row-11's, on stop-8. The tree step
-now moves leaf buffers to their registers (commit bd6604b) and puts each lockup buffer beside its latch, which
-a trial build of the row shows at the tree and global route only (run signoff-2). The one clean run of both
-levels in one call does not yet fit in a working session on this machine: in run signoff-2 (commit 1832f09)
-the stop's build alone took 5 h 51 min to the end of its timing ECO, with its detailed route at 2 h 25 min and
-three ECO routing sessions of 49 to 63 minutes, so the row and every own check of the row did not run. Run
-signoff-3 went on from that database at commit 1263102. The stop repeated run stop-9 exactly and read SIGNOFF
-PASS, also with `--release`, but the row's build was still in detailed routing when this was written (its
-first iteration took 38 min on this machine), so release 1.0 waits on that row. Two of the stop's three ECO
-routing sessions were lost to nets whose wires meet on one of their pins exactly on a gcell line, which stops
-the router with DRT-1231 in a later session. The ECO's routing step now takes the wires off such nets first,
-and on signoff-2's database the stop's ECO then routed clean in one session (run stop-eco-route); the builds
-of run signoff-3 ran without that step.
-The RTL is frozen as it stands since commit 7672890: a later change needs
-a reason from a report, a review or a failing test. CI runs the function checks (design, bench, coverage and
-mutants) on both levels, the stop's flow through placement and the early sign-off of both levels.
+**Status: not signed off and not yet released. The RTL is frozen.** Each level has read SIGNOFF PASS, but
+never both in one `make signoff` from a clean checkout, and two of our own checks of the row still fail.
+
+What stands:
+
+- The stop reads SIGNOFF PASS, 27 passed, with setup +8.43 ps at SS and hold +4.55 ps at FF, and also with
+  `--release` (run signoff-3, commit 1263102, which repeats run stop-9 exactly).
+- The row last read SIGNOFF PASS, 31 passed, with setup +6.6 ps and hold +3.4 ps, static drop 0.93% (VDD) and
+  1.18% (VSS) against 1.4%, and DRC, LVS and routing clean (run row-11, commit ac39486). That row was built on
+  the stop of run stop-8, not on today's stop. The figures of the row in the table below are run row-11's.
+- The row's own scan shift and `make handoff` passed on run row-11.
+
+What is open (each stands in `signoff/pending` with its figure):
+
+- Flat timing of row-11 failed by 8.7 ps of setup at SS on 16 endpoints of the local flit's header bits, which
+  that stop closed at 350 ps while the row delivers them at about 382 ps (design review, rows 21 and 23). The
+  stop now closes them at 395 ps (design review, row 24), but no row built on it has been timed flat yet.
+- The clock report finds stop-to-row clock differences over the plan's figures, after three attempts
+  (runs row-6 to row-8).
+- The row built on stop-9 stopped at its clock slew stage, with three register clock pins over 60 ps at TT,
+  worst 73.7 ps (run row-12). The tree step now keeps leaf and lockup buffers by their registers (commits
+  bd6604b and d1e06ea), which a trial build shows at the tree and global route only (run signoff-2).
+- The one clean run of both levels in one call does not fit in a working session on this machine yet. In run
+  signoff-2 (commit 1832f09) the stop alone took 5 h 51 min to the end of its timing ECO, with its detailed
+  route at 2 h 25 min and three ECO routing sessions of 49 to 63 minutes. Run signoff-3 went on from that
+  database and took the stop to SIGNOFF PASS, but the row's build was still in detailed routing when this was
+  written (its first iteration took 38 min on this machine), so release 1.0 waits on that row.
+
+Two of the stop's three ECO routing sessions were lost to nets whose wires meet on one of their pins exactly
+on a gcell line, which stops the router with DRT-1231 in a later session. The ECO's routing step now takes the
+wires off such nets first, and on signoff-2's database the stop's ECO then routed clean in one session (run
+stop-eco-route, commit ab6e428). The builds of run signoff-3 ran without that step.
+
+The RTL is frozen as it stands since commit 7672890, and a later change needs a reason from a report, a review
+or a failing test. CI runs the function checks (design, bench, coverage and mutants) on both levels, the
+stop's flow through placement and the early sign-off of both levels.
 
 Known weaknesses, besides the open items in `signoff/pending`: in run row-11 one register clock pin
 (`reset_stretch/stop_rst_n[1]`) met the 60 ps clock slew limit at TT by 0.2 ps, at the end of a 100 um leaf
@@ -63,10 +70,10 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +6.4 ps, hold +5.0 ps (FF); `local_in_valid` +14.5 ps at 395 ps | stop-8 |
-| stop sign-off | SIGNOFF PASS | PASS, 28 passed | stop-8 (77eb8a6), again in row-11's `make signoff` (ac39486) |
-| stop DRC, LVS, routing | clean | DRC, LVS and routing pass | stop-8 |
-| stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82%, VDD 0.37% | stop-8 |
+| mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +8.43 ps, hold +4.55 ps (FF); every local input, the header bits included, at 395 ps | signoff-3 (1263102), as stop-9 |
+| stop sign-off | SIGNOFF PASS | PASS, 27 passed, also with `--release` (`lock` not applicable in that checkout) | signoff-3 (1263102) |
+| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-3 (1263102) |
+| stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82% | signoff-3 (1263102); VDD 0.37% in stop-8 |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 1.90% (VSS) | `scripts/ir_instances.sh` on stop-8 and row-11 |
 | row static IR at power-virus power | 1.4% (row's share) | VDD 0.93%, VSS 1.18% (one more VDD strap in each end channel; 1.65% in row-9) | row-11 (ac39486) |
 | row sign-off | SIGNOFF PASS | PASS, 31 passed (the first sign-off of the build failed one clock pin's slew at TT, 61.0 ps against 60; the clock slew stage took it to 59.8 ps) | row-11 (ac39486) |
@@ -80,13 +87,13 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
-| SLVT share | at most 32% of cells | stop 3.2% after the ECO, row 4.2% of its logic cells routed | stop-8, row-9 |
-| stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 66.2% routed | stop-8 |
+| SLVT share | at most 32% of cells | stop 3.2% (833 of 26,398) after the ECO, row 4.2% of its logic cells routed | stop-9, row-9 |
+| stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 66.6% routed | signoff-3 (1263102) |
 | row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-11 |
 | row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | row-11 |
-| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,419 routed (5,144 hold buffers) | stop-8 |
+| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,398 routed (5,123 hold buffers) | signoff-3 (1263102), `make cell-classes` |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 26,796 routed (6,213 of them hold buffers) | row-11 |
-| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | row-11, stop-8 |
+| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | row-11; signoff-3 (1263102) |
 
 ## Using the repository
 
