@@ -85,3 +85,9 @@ its own, so its 83 minutes are longer than the machine alone would take. It stop
 the ECO's fill, extraction and timing after it, and the local round on it, were not run, so its timing was not
 read. The local round calls the same routing step, so it takes off such nets too, and so does the row's
 routing ECO, which stopped once on DRT-1231 in run row-11. Neither was tried with the change.
+
+On the row's routed database of run signoff-3 the step finds 21 such nets, in 6 s: 13 on scan input or scan
+enable pins of boundary and row-end stage flops and 8 on the stops' east and west link pins, where two stops
+abut. Run row-11's ECO stopped on a pin of the first kind, the scan enable of
+``boundary[1].north_stage/inner_in_flit[107]``. The ECO of signoff-3's row was started before the change and
+does not take these nets off.
