@@ -38,17 +38,27 @@ markers (830, 305, 262, 19, 11, 11, 0) and sign-off the same figures.
 ``mesh_stop: setup_slack_ns=0.008425 hold_slack_ns=0.004546 power_mw=8.8619 placed_cells=26398
 ir_drop_pct=0.824``
 
+The stop's own checks were run on this stop beside the row's build, each with a folder of its own, since
+``make signoff`` runs them only after the row's build: ``scripts/scan_shift.sh mesh_stop`` passed (8 chains of
+725 flops, each through its lockup latch, 181 s) and ``scripts/clock_report.sh mesh_stop`` passed at both
+corners (45 s; mean setup difference east to west 24.5 ps and west to east 45.0 ps at SS, against 56 ps).
+
 The stop's sign-off was also run with ``--release`` in the same checkout (``--out`` of its own, four cores):
 SIGNOFF PASS, 27 passed, with the release bars applied, so nothing of the stop is open.
 
 Row
 ---
 
-The row's build started at 02:01 on the stop's views. Its detailed route is far slower on this machine than in
-run row-11 on another one: the first iteration took 38 min (5,901 markers; 5,707 in run row-11, whose whole
-route took 24.3 min), at 15.8 GB and eight threads. When this record was written the route was in its
-second iteration, with the routing ECO, the clock slew stage, the final stage, the row's sign-off and every
-own check of the row still to come, so it has no result of the row yet. The run was left going.
+The row's build started at 02:01 on the stop's views. Its detailed route converged to no marker in 16 iterations
+(5,901, 491, 221, 2, then 1 until the last) in 80 min at 16.9 GB and eight threads, where run row-11's took 24.3
+min on another machine. Its routing ECO read setup +1.47 ps and hold -0.08 ps on the extracted row before the
+repairs, legalized 203 new or resized cells and took the wires off 82 nets, and after the repairs, with every net
+estimated from global routing, read setup -9.03 ps and hold -21.24 ps (on the stop the same estimate read hold
+-31 ps where sign-off found it met, run stop-6). Its first routing session stopped on DRT-1231 after 37 min, in
+its first iteration, at ``east_stage/outer_out_flit[19]``'s scan enable, one of the 21 nets that the ECO's
+routing step now takes off first (run stop-eco-route), and the retry in a new session began at 04:58. The routing
+ECO, the clock slew stage, the final stage, the row's sign-off and every own check of the row were still to come,
+so this record has no result of the row yet. The run was left going.
 
 The ECO routing trial of run stop-eco-route ran beside the route's first iterations on eight threads of its
 own, at a lower priority once that was seen (its scheduling group set to nice 19 at 03:34). The route's thread
@@ -57,5 +67,5 @@ count is fixed, so its markers do not depend on that, but its time does.
 Not run
 -------
 
-Up to the time of this record: the row's sign-off, the row's floorplan check, scan shift and clock report of
-both levels, flat timing, the IR of every stop instance and ``make handoff``.
+Up to the time of this record: the row's sign-off, floorplan check, scan shift and clock report, flat timing,
+the IR of every stop instance and ``make handoff``.
