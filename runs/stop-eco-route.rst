@@ -48,16 +48,16 @@ worker has markers to repair in that iteration, so the two sessions stopped on d
 Fix
 ---
 
-Before detailed routing, the ECO takes the wires off every net that has a wire point on a gcell line lying on
-one of the net's pins, so that the router routes those nets again from their guides
-(``strip_wires_split_on_pins`` in ``flow/eco/route_retry.tcl``, called at the start of every ECO's detailed routing). On the ECO's input of run signoff-2 it takes
-19 nets, in 8 s, all four failing nets among them. The retry on DRT-1231 stays as the backstop, since a net
-routed again can be left with a new joint of the same kind.
+Before detailed routing, the ECO takes the wires off every net that has a wire point on a gcell line lying on one
+of the net's pins, so that the router routes those nets again from their guides (``strip_wires_split_on_pins`` in
+``flow/eco/route_retry.tcl``, called at the start of every ECO's detailed routing). On the ECO's input of run
+signoff-2 it takes 19 nets, in 8 s, all four failing nets among them. The retry on DRT-1231 stays as the
+backstop, since a net routed again can be left with a new joint of the same kind.
 
 Trial
 -----
 
-The ECO's third session was run again on the database that run signoff-2's ECO started from
+The ECO's routing session was run again on the database that run signoff-2's ECO started from
 (``5_5_eco.odb``), at the same eight threads, with the nets taken off first. It routed clean in its first
 session, where run signoff-2 needed three.
 
