@@ -56,9 +56,11 @@ repairs, legalized 203 new or resized cells and took the wires off 82 nets, and 
 estimated from global routing, read setup -9.03 ps and hold -21.24 ps (on the stop the same estimate read hold
 -31 ps where sign-off found it met, run stop-6). Its first routing session stopped on DRT-1231 after 37 min, in
 its first iteration, at ``east_stage/outer_out_flit[19]``'s scan enable, one of the 21 nets that the ECO's
-routing step now takes off first (run stop-eco-route), and the retry in a new session began at 04:58. The routing
-ECO, the clock slew stage, the final stage, the row's sign-off and every own check of the row were still to come,
-so this record has no result of the row yet. The run was left going.
+routing step now takes off first (run stop-eco-route), and the second session stopped the same way after 65 min,
+at the start of its third iteration, at ``boundary[5].south_stage/outer_out_flit[102]``'s scan enable, also one
+of the 21. The third session began at 06:03. The routing ECO, the clock slew stage, the final stage, the row's
+sign-off and every own check of the row were still to come, so this record has no result of the row yet. The run
+was left going.
 
 The ECO routing trial of run stop-eco-route ran beside the route's first iterations on eight threads of its
 own, at a lower priority once that was seen (its scheduling group set to nice 19 at 03:34). The route's thread
