@@ -14,6 +14,16 @@ help:
 	@echo "make handoff       hand-off views of the routed row into build/handoff"
 	@echo "make cell-classes  routed cells of both levels by class, and what takes the hold buffers"
 
+# Threads of the flow's stages and of the sessions that route (the detailed
+# router and the ECO rounds). A stage's result is the same at any count: the
+# flow's test design gave identical databases at every stage, the routed one
+# included, at 2 and 7 threads, and the stop's detailed route at 14 threads
+# is compared with one at 8 in the run record of run signoff-4. The counts are
+# therefore no input of any stage's stamp. Side-by-side trials keep 4 and 8;
+# make signoff, which has the machine to itself, raises them.
+STAGE_THREADS ?= 4
+ROUTE_THREADS ?= 8
+
 include flow/mesh_stop/rules.mk
 include flow/mesh_row/rules.mk
 include flow/mesh_row/handoff.mk

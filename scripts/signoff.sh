@@ -4,6 +4,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
+# This call has the machine to itself, and the stages run one after another:
+# the routing sessions take 14 of its 15 cores, the other stages 8 (beside the
+# stop's sign-off while the row builds). A stage's result does not depend on
+# its thread count (top Makefile).
+export STAGE_THREADS=${STAGE_THREADS:-8}
+export ROUTE_THREADS=${ROUTE_THREADS:-14}
 log=build/signoff_logs
 mkdir -p "$log"
 summary=$log/summary.txt

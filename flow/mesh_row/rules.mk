@@ -15,7 +15,7 @@ MESH_ROW_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 MESH_ROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(MESH_ROW_CONFIG) WORK_HOME=$(CURDIR)/$(MESH_ROW_BUILD) \
-  NUM_CORES=4
+  NUM_CORES=$(STAGE_THREADS)
 
 # The stop's latest database: globally placed (as in CI), placed, and later
 # routed
@@ -163,7 +163,7 @@ $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
 	$(MESH_ROW_ORFS) $(MESH_ROW_GRT_ARGS) do-5_1_grt
 	cp $(MESH_ROW_RESULTS)/5_1_grt.odb $@
 
-# Detailed routing at a fixed eight threads, to the router's own end, and fill
+# Detailed routing on ROUTE_THREADS (top Makefile), to the router's own end, and fill
 # cells. In runs row-5 to row-7 the router's passes over stubborn tiles grew
 # past 38 GB at eight threads, and the route was stopped after 7 iterations
 # with markers left. With the rail via arrays cut into pieces and the causes
@@ -172,12 +172,12 @@ $(MESH_ROW_BUILD)/grt.odb: $(MESH_ROW_STAMPS)/grt.sha
 MESH_ROW_ROUTE_ITERATIONS ?= 64
 mesh_row-route: $(MESH_ROW_BUILD)/route.odb
 
-MESH_ROW_ROUTE_ARGS = NUM_CORES=8 DETAILED_ROUTE_END_ITERATION=$(MESH_ROW_ROUTE_ITERATIONS)
+MESH_ROW_ROUTE_ARGS = DETAILED_ROUTE_END_ITERATION=$(MESH_ROW_ROUTE_ITERATIONS)
 $(MESH_ROW_STAMPS)/route.sha: $(MESH_ROW_BUILD)/grt.odb $(MESH_ROW_CONFIG) mesh_row_force
 	$(call mesh_row_stamp,,$(MESH_ROW_ROUTE_ARGS))
 
 $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
-	$(MESH_ROW_ORFS) $(MESH_ROW_ROUTE_ARGS) do-5_2_route
+	$(MESH_ROW_ORFS) $(MESH_ROW_ROUTE_ARGS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	$(MESH_ROW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(MESH_ROW_RESULTS)/5_route.odb $@
 
@@ -198,7 +198,7 @@ MESH_ROW_ECO_SETUP_MARGIN ?= 10
 MESH_ROW_TAPS_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/eco_taps
 mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
 
-MESH_ROW_ECO_ARGS = NUM_CORES=8 ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN) \
+MESH_ROW_ECO_ARGS = ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN) \
   ECO_TRIM=$(MESH_ROW_ECO_TRIM)
 $(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) constraints/mesh_row/flow.sdc \
     $(addprefix flow/mesh_row/,eco_extract.tcl route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
@@ -214,10 +214,10 @@ define mesh_row_eco_round
 	cp $(2)/5_route.odb $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_3_routed.odb
 	cp $(2)/5_route.sdc $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_3_routed.sdc
 	rm -f $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_6_eco_retry.odb
-	$(MESH_ROW_ORFS) FLOW_VARIANT=$(1) $(MESH_ROW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/eco_extract.tcl \
+	$(MESH_ROW_ORFS) FLOW_VARIANT=$(1) $(MESH_ROW_ECO_ARGS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract
 	for attempt in 0 1 2 3; do \
-	  $(MESH_ROW_ORFS) FLOW_VARIANT=$(1) $(MESH_ROW_ECO_ARGS) ECO_STEP=$(4) ECO_MARKERS=$(CURDIR)/$(3) \
+	  $(MESH_ROW_ORFS) FLOW_VARIANT=$(1) $(MESH_ROW_ECO_ARGS) NUM_CORES=$(ROUTE_THREADS) ECO_STEP=$(4) ECO_MARKERS=$(CURDIR)/$(3) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/mesh_row/route_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt && break; \
 	  test -f $(MESH_ROW_BUILD)/results/asap7/mesh_row/$(1)/5_6_eco_retry.odb || exit 1; \
 	  test $$attempt -lt 3 || exit 1; \

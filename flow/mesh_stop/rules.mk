@@ -8,11 +8,11 @@ MESH_STOP_RESULTS := $(MESH_STOP_WORK)/results/asap7/mesh_stop/base
 MESH_STOP_ECO_RESULTS := $(MESH_STOP_WORK)/results/asap7/mesh_stop/eco
 MESH_STOP_STAMPS := $(MESH_STOP_WORK)/stamps
 
-# Four threads for every stage, whatever the machine has
+# STAGE_THREADS for every stage, whatever the machine has (top Makefile)
 MESH_STOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(MESH_STOP_CONFIG) \
 	MESH_STOP_FILE_LIST=$(CURDIR)/$(MESH_STOP_FILE_LIST) \
-	WORK_HOME=$(CURDIR)/$(MESH_STOP_WORK) NUM_CORES=4
+	WORK_HOME=$(CURDIR)/$(MESH_STOP_WORK) NUM_CORES=$(STAGE_THREADS)
 
 # Inputs of each stage. A stage reruns when the content of one of them changes,
 # and every later stage with it.
@@ -85,17 +85,17 @@ $(MESH_STOP_RESULTS)/4_cts.odb: $(MESH_STOP_RESULTS)/3_place.odb $(MESH_STOP_STA
 $(MESH_STOP_RESULTS)/5_1_grt.odb: $(MESH_STOP_RESULTS)/4_cts.odb $(MESH_STOP_STAMPS)/grt.sha256
 	$(MESH_STOP_ORFS) do-5_1_grt
 
-# Detailed routing and fill cells. The router alone gets eight threads, fixed
-# like the other stages' four so that its result repeats.
+# Detailed routing and fill cells. The router gets ROUTE_THREADS (top
+# Makefile), the fill cells the stages' count.
 $(MESH_STOP_RESULTS)/5_route.odb: $(MESH_STOP_RESULTS)/5_1_grt.odb $(MESH_STOP_STAMPS)/route.sha256
-	$(MESH_STOP_ORFS) NUM_CORES=8 do-5_2_route
+	$(MESH_STOP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	$(MESH_STOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the extracted routed stop, in a flow variant of its own: cells
 # on setup paths within 10 ps of failing, and drivers of nets over the slew
 # limit, move to SLVT, which needs no new routing. Then the slew misses left
 # are split with buffers and the setup paths within 5 ps are sized, and the
-# nets that changed are routed again, on eight threads like the first route.
+# nets that changed are routed again, on ROUTE_THREADS like the first route.
 # A stop on a pin without an access point is routed again in a new session.
 # The result is kept as 5_6_eco.odb for the local round.
 $(MESH_STOP_ECO_RESULTS)/5_6_eco.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_STOP_STAMPS)/eco.sha256
@@ -108,7 +108,7 @@ $(MESH_STOP_ECO_RESULTS)/5_6_eco.odb: $(MESH_STOP_RESULTS)/5_route.odb $(MESH_ST
 		RUN_LOG_NAME_STEM=5_5_eco_apply
 	rm -f $(@D)/5_6_eco_retry.odb
 	routed=0; for attempt in 0 1 2 3; do \
-	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco/route_eco.tcl \
+	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc \
 	    ECO_SETUP_MARGIN=5 && { routed=1; break; }; \
 	  test -f $(@D)/5_6_eco_retry.odb || break; \
@@ -124,7 +124,7 @@ $(MESH_STOP_ECO_RESULTS)/5_route.odb: $(MESH_STOP_ECO_RESULTS)/5_6_eco.odb $(MES
 		RUN_LOG_NAME_STEM=5_7_local_extract
 	rm -f $(@D)/5_7_local_retry.odb
 	routed=0; for attempt in 0 1 2 3; do \
-	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/mesh_stop/local_window.tcl \
+	  $(MESH_STOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/mesh_stop/local_window.tcl \
 	    RUN_LOG_NAME_STEM=5_7_local_route_$$attempt ECO_SDC=$(CURDIR)/constraints/mesh_stop/flow.sdc \
 	    LOCAL_WINDOW_SDC=$(CURDIR)/constraints/mesh_stop/local_window.sdc LOCAL_SETUP_MARGIN=10 \
 	    LOCAL_HOLD_CELL=BUFx2_ASAP7_75t_R LOCAL_PORT_BUFFER=BUFx4_ASAP7_75t_L && { routed=1; break; }; \
