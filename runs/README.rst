@@ -254,8 +254,8 @@ routing; runs that did not reach them read "not run".
    * - signoff-3, ``make signoff`` on signoff-2's database at 1263102
      - both
      - stop: GDS and SIGNOFF PASS, 27 passed, also with ``--release``, scan shift and clock report pass;
-       row: routed clean, routing ECO in its third session after two stops on DRT-1231, still running when
-       recorded
+       row: routed clean; routing ECO stopped on DRT-1231 in three sessions, the fourth ended with the
+       working session
      - +8.43 (stop, sign-off, extracted)
      - 0
      - +4.55 (FF, stop)

@@ -58,9 +58,13 @@ estimated from global routing, read setup -9.03 ps and hold -21.24 ps (on the st
 its first iteration, at ``east_stage/outer_out_flit[19]``'s scan enable, one of the 21 nets that the ECO's
 routing step now takes off first (run stop-eco-route), and the second session stopped the same way after 65 min,
 at the start of its third iteration, at ``boundary[5].south_stage/outer_out_flit[102]``'s scan enable, also one
-of the 21. The third session began at 06:03. The routing ECO, the clock slew stage, the final stage, the row's
-sign-off and every own check of the row were still to come, so this record has no result of the row yet. The run
-was left going.
+of the 21. The third session (06:03) stopped the same way after 66 min, at the start of its third iteration, at
+``boundary[2].north_stage/outer_out_flit[33]``'s scan enable, again one of the 21. The fourth and last session
+began at 07:09 and was at 80% of its first iteration when the working session ended and the run with it. So the
+routing ECO, the clock slew stage, the final stage, the row's sign-off and every own check of the row were not
+run, and this record has no result of the row after its detailed route. Resuming the run at this commit would
+route the ECO again from its first session (the round removes its retry database) and, since the flow repeats,
+stop on the same three pins.
 
 The ECO routing trial of run stop-eco-route ran beside the route's first iterations on eight threads of its
 own, at a lower priority once that was seen (its scheduling group set to nice 19 at 03:34). The route's thread
@@ -69,5 +73,5 @@ count is fixed, so its markers do not depend on that, but its time does.
 Not run
 -------
 
-Up to the time of this record: the row's sign-off, floorplan check, scan shift and clock report, flat timing,
-the IR of every stop instance and ``make handoff``.
+The row's routing ECO to its end, its clock slew and final stages, its sign-off, floorplan check, scan shift and
+clock report, flat timing, the IR of every stop instance and ``make handoff``.

@@ -92,5 +92,6 @@ abut. Run row-11's ECO stopped on a pin of the first kind, the scan enable of
 ``boundary[1].north_stage/inner_in_flit[107]``. The ECO of signoff-3's row was started before the change and
 does not take these nets off. Its first routing session stopped on DRT-1231 after 37 minutes, in its first
 iteration, at ``east_stage/outer_out_flit[19]``'s scan enable, and its second after 65 minutes, at the start
-of its third iteration, at ``boundary[5].south_stage/outer_out_flit[102]``'s scan enable. Both nets are among
-the 21.
+of its third iteration, at ``boundary[5].south_stage/outer_out_flit[102]``'s scan enable, and its third
+after 66 minutes, again at the start of its third iteration, at ``boundary[2].north_stage/outer_out_flit[33]``'s
+scan enable. All three nets are among the 21.
