@@ -263,6 +263,17 @@ routing; runs that did not reach them read "not run".
      - 0 (stop's router; the local round's reroute 830 ... 0)
      - 6,508.5 (die, stop)
      - ``signoff-3.rst``
+   * - signoff-4, ``make signoff`` from a clean checkout of 8b5e433, routers on 14 threads
+     - both
+     - stop: GDS and SIGNOFF PASS, 28 passed (lock included), also with ``--release``, in 3 h 43 min; row:
+       routed clean in 1 h 3 min, routing ECO in its first session when the working session ended
+     - +9.49 (stop, sign-off, extracted)
+     - 0
+     - +4.51 (FF, stop)
+     - 0 (stop)
+     - 0 (stop's and row's routers)
+     - 6,508.5 (die, stop)
+     - ``signoff-4.rst``
    * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
      - ``mesh_stop``
      - ECO detailed route, one session, routed clean (three sessions in signoff-2)
