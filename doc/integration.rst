@@ -452,12 +452,10 @@ Each item stands in ``signoff/pending`` with its figure. All are from run row-11
    * - timing models
      - the row's minimum clock tree path stands above its maximum (under Timing the row)
    * - clean build
-     - both levels' sign-off comes from ``make signoff`` in a checkout that held the stop up to its timing ECO;
-       one run from a clean checkout is still to come. Run signoff-2 showed that as the flow stands it takes
-       longer than one working session on this machine (the stop alone over 5 hours). The ECO's routing now
-       avoids the two sessions that DRT-1231 cost there (run stop-eco-route), and run signoff-3 took the stop
-       on from that run's database to SIGNOFF PASS at commit 1263102, with the row still building when this
-       was written
+     - one ``make signoff`` from a clean checkout has not yet finished: run signoff-4 (commit 8b5e433, routing
+       sessions on 14 threads) signed off the stop in 3 h 43 min (SIGNOFF PASS, setup +9.49 ps, hold +4.51 ps)
+       and routed the row clean, and the working session ended in the row's routing ECO, 5 h 43 min after the
+       start, before the row's sign-off and the own checks
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.

@@ -21,8 +21,10 @@ never both in one `make signoff` from a clean checkout, and two of our own check
 
 What stands:
 
-- The stop reads SIGNOFF PASS, 27 passed, with setup +8.43 ps at SS and hold +4.55 ps at FF, and also with
-  `--release` (run signoff-3, commit 1263102, which repeats run stop-9 exactly).
+- The stop reads SIGNOFF PASS, 28 passed, with setup +9.49 ps at SS and hold +4.51 ps at FF, and also with
+  `--release`, from `make signoff` in a clean checkout (run signoff-4, commit 8b5e433). Its build took 3 h 43
+  min in that call, with the routing sessions on 14 threads; every database up to the routed one is the same
+  as at 4 and 8 threads (run signoff-3), and its ECO and local round each routed in one session.
 - The row last read SIGNOFF PASS, 31 passed, with setup +6.6 ps and hold +3.4 ps, static drop 0.93% (VDD) and
   1.18% (VSS) against 1.4%, and DRC, LVS and routing clean (run row-11, commit ac39486). That row was built on
   the stop of run stop-8, not on today's stop. The figures of the row in the table below are run row-11's.
@@ -36,18 +38,18 @@ What is open (each stands in `signoff/pending` with its figure):
 - The clock report finds stop-to-row clock differences over the plan's figures, after three attempts
   (runs row-6 to row-8).
 - The row built on stop-9 stopped at its clock slew stage, with three register clock pins over 60 ps at TT,
-  worst 73.7 ps (run row-12). The tree step now keeps leaf and lockup buffers by their registers (commits
-  bd6604b and d1e06ea), which a trial build shows at the tree and global route only (run signoff-2).
-- The one clean run of both levels in one call does not fit in a working session on this machine yet. In run
-  signoff-2 (commit 1832f09) the stop alone took 5 h 51 min to the end of its timing ECO, with its detailed
-  route at 2 h 25 min and three ECO routing sessions of 49 to 63 minutes. Run signoff-3 went on from that
-  database and took the stop to SIGNOFF PASS, but the row's build was still in detailed routing when this was
-  written (its first iteration took 38 min on this machine), so release 1.0 waits on that row.
+  worst 73.7 ps (run row-12). With the tree step's leaf and lockup buffers by their registers (commits bd6604b
+  and d1e06ea), the routed row of run signoff-3 read 30.6 ps at worst on every register clock pin, before its
+  routing ECO; no row with these steps has reached sign-off yet.
+- The one clean run of both levels in one call has not yet finished. Run signoff-4 signed off the stop and
+  routed the row clean in 5 h 43 min, and the working session ended in the row's routing ECO (its first
+  session, with no DRT-1231 after three iterations), before the row's sign-off and the own checks. Release 1.0
+  waits on that row.
 
 Two of the stop's three ECO routing sessions were lost to nets whose wires meet on one of their pins exactly
 on a gcell line, which stops the router with DRT-1231 in a later session. The ECO's routing step now takes the
-wires off such nets first, and on signoff-2's database the stop's ECO then routed clean in one session (run
-stop-eco-route, commit ab6e428). The builds of run signoff-3 ran without that step.
+wires off such nets first (commit ab6e428), and in run signoff-4 the stop's ECO and local round each routed
+clean in one session.
 
 The RTL is frozen as it stands since commit 7672890, and a later change needs a reason from a report, a review
 or a failing test. CI runs the function checks (design, bench, coverage and mutants) on both levels, the
@@ -62,7 +64,10 @@ repeat each other in `flow/mesh_stop/rules.mk`; the first two were left as they 
 routed cell to its SLVT twin is also written twice, in `flow/mesh_row/clock_slew.tcl` and
 `flow/mesh_row/local_ports.tcl`. The row's tree step does not split a leaf whose registers lie in both channels:
 in the trial of run signoff-2, `clkbuf_1_0__f_clock_registers_4` drove 13 registers on both sides of stop 4,
-the farthest 53.6 um away.
+the farthest 53.6 um away. The clock slew stage's search step extracts the row without renaming the 181 nets
+that share a name with an instance, so the timer drops the parasitic elements on their nodes (1,000 STA-1652
+warnings); on the routed row of run signoff-3 the worst pin read 30.6 ps with and without the renaming, but the
+step as committed does not rename.
 
 ## Targets and results
 
@@ -70,10 +75,10 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +8.43 ps, hold +4.55 ps (FF); every local input, the header bits included, at 395 ps | signoff-3 (1263102), as stop-9 |
-| stop sign-off | SIGNOFF PASS | PASS, 27 passed, also with `--release` (`lock` not applicable in that checkout) | signoff-3 (1263102) |
-| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-3 (1263102) |
-| stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82% | signoff-3 (1263102); VDD 0.37% in stop-8 |
+| mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +9.49 ps, hold +4.51 ps (FF); every local input, the header bits included, at 395 ps | signoff-4 (8b5e433) |
+| stop sign-off | SIGNOFF PASS | PASS, 28 passed, also with `--release` | signoff-4 (8b5e433) |
+| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-4 (8b5e433) |
+| stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82% | signoff-4 (8b5e433); VDD 0.37% in stop-8 |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 1.90% (VSS) | `scripts/ir_instances.sh` on stop-8 and row-11 |
 | row static IR at power-virus power | 1.4% (row's share) | VDD 0.93%, VSS 1.18% (one more VDD strap in each end channel; 1.65% in row-9) | row-11 (ac39486) |
 | row sign-off | SIGNOFF PASS | PASS, 31 passed (the first sign-off of the build failed one clock pin's slew at TT, 61.0 ps against 60; the clock slew stage took it to 59.8 ps) | row-11 (ac39486) |
@@ -93,7 +98,7 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | row-11 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,398 routed (5,123 hold buffers) | signoff-3 (1263102), `make cell-classes` |
 | row's own cells | 13,000 planned | 10,992 at synthesis, 26,796 routed (6,213 of them hold buffers) | row-11 |
-| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | row-11; signoff-3 (1263102) |
+| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | row-11; signoff-4 (8b5e433) |
 
 ## Using the repository
 
@@ -111,7 +116,7 @@ Other targets:
 |---|---|
 | `make model` | model-checks the link protocol and the stop pipeline with rumur (outside CI, about 7 minutes) |
 | `make bench` | the testbench's runs on the row |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and our own checks (hours) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and our own checks (hours; the routing sessions on 14 threads and the other stages on 8, set by `ROUTE_THREADS` and `STAGE_THREADS`) |
 | `make mesh_stop-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-local`, `-final` | the stop's flow stages |
 | `make mesh_stop-views` | the stop's abstract and timing views for the row, one OpenROAD session a corner |
 | `make mesh_row-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | the row's flow stages |
