@@ -266,7 +266,8 @@ routing; runs that did not reach them read "not run".
    * - signoff-4, ``make signoff`` from a clean checkout of 8b5e433, routers on 14 threads
      - both
      - stop: GDS and SIGNOFF PASS, 28 passed (lock included), also with ``--release``, in 3 h 43 min; row:
-       routed clean in 1 h 3 min, routing ECO in its first session when the working session ended
+       GDS in 3 h 6 min (routed clean, ECO in one session); its sign-off failed slack (-1.36 ps setup on an
+       input port path); own checks of the row not read before the session ended
      - +9.49 (stop, sign-off, extracted)
      - 0
      - +4.51 (FF, stop)

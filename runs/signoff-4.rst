@@ -79,21 +79,38 @@ The row's build began at 11:52 on the stop's views, beside the stop's sign-off.
    * - routing ECO, extraction
      - 13:50 to 13:51
      -
-   * - routing ECO, first session
-     - from 13:52
-     - 23 nets split on a pin taken off first; markers 541, 388, 373 after three iterations at 14:47 and no
-       DRT-1231 (run signoff-3 stopped in its first three sessions, one of them in the first iteration and two
-       at the start of the third)
+   * - routing ECO, one session
+     - 13:52 to 14:47
+     - before the repairs setup +14.42 ps and hold -1.80 ps on the extracted row; 132 new or resized cells, 264
+       nets routed again, 23 nets split on a pin taken off first; markers 541, 388, 373, 0 and no DRT-1231 (run
+       signoff-3, without that step, stopped on it in each of its first three sessions)
+   * - clock slew stage (TT, extracted)
+     - 14:47 to 14:49
+     - every one of the 5,391 register clock pins at 26.7 ps or less, none over 55 ps, no swap (run row-12:
+       73.7 ps)
+   * - local port buffers
+     - 14:49
+     - the 8 ``local_out_ready`` port buffers to SLVT
+   * - fill, final report and GDS with the stops merged in
+     - 14:49 to 14:58
+     -
+   * - row build in this call
+     - 11,177 s (3 h 6 min)
+     - PASS
 
-The working session had to end before the row's routing ECO finished, and the run ends with it. So the row's
-clock slew, local port and final stages, its sign-off, and every own check of both levels (stop and row scan
-shift, clock reports, the row's floorplan check, flat timing, the IR of every stop instance and ``make
-handoff``) were not run in this call, and this run is not the one-call run that signs off the row. Its wall time
-to the row's routing ECO was 5 h 43 min (08:09 to 13:52), against about 9.5 hours estimated for the whole call at
-4 and 8 threads.
+The call reached the row's GDS at 14:58, 6 h 49 min after its start (stop 13,368 s, row 11,177 s).
 
-The build folder is kept outside the checkout; every stage that finished has its stamp, so ``make signoff`` at
-the same commit in the same folder goes on from the row's routing ECO. That would not be one call.
+The stop's scan shift (``SCAN SHIFT PASS``, 146 s) and clock report (``CLOCK REPORT PASS``, 29 s) passed
+beside the row's sign-off. The row's sign-off (``signoff run signoff/mesh_row.toml``, from 15:00) failed
+``slack``: setup -1.36 ps at SS in ``func`` on 2 of 16,854 endpoints (TNS -1.37 ps), worst from the input port
+``south_out_credit[9]`` into ``boundary[4].south_stage/inner_out_credit[1]``, the same class of path as
+``south_out_credit[5]`` in run row-9 (-1.4 ps), which the routing ECO's 10 ps setup margin was set to cover.
+Every other group read up to 15:18 passed (lock, size, placement, structure, grid, design, equiv, parasitics,
+electrical, crossings, corners, rtl, macros, bench, coverage, gatesim, routing, power, lvs, ir, mutants). The
+working session had to end at that point, so the rest of the row's sign-off and the row's own checks (floorplan
+check, scan shift, clock report, flat timing, the IR of every stop instance and ``make handoff``) were not
+read in this record, and the run ended with the session. The setup miss is listed in ``signoff/pending``; its
+repair was not tried.
 
 Own checks
 ----------

@@ -41,10 +41,10 @@ What is open (each stands in `signoff/pending` with its figure):
   worst 73.7 ps (run row-12). With the tree step's leaf and lockup buffers by their registers (commits bd6604b
   and d1e06ea), the routed row of run signoff-3 read 30.6 ps at worst on every register clock pin, before its
   routing ECO; no row with these steps has reached sign-off yet.
-- The one clean run of both levels in one call has not yet finished. Run signoff-4 signed off the stop and
-  routed the row clean in 5 h 43 min, and the working session ended in the row's routing ECO (its first
-  session, with no DRT-1231 after three iterations), before the row's sign-off and the own checks. Release 1.0
-  waits on that row.
+- The one clean run of both levels in one call (run signoff-4, commit 8b5e433) reached the row's GDS in 6 h 49
+  min, with the row routed clean and its routing ECO in one session, but the row's sign-off failed setup by 1.36
+  ps at SS on 2 endpoints from the input port `south_out_credit[9]` into the south boundary stage of stop 4, and
+  the row's own checks were not read before the working session ended. Release 1.0 waits on that row.
 
 Two of the stop's three ECO routing sessions were lost to nets whose wires meet on one of their pins exactly
 on a gcell line, which stops the router with DRT-1231 in a later session. The ECO's routing step now takes the
