@@ -454,8 +454,9 @@ Each item stands in ``signoff/pending`` with its figure. All are from run row-11
    * - clean build
      - one ``make signoff`` from a clean checkout has not yet finished: run signoff-4 (commit 8b5e433, routing
        sessions on 14 threads) signed off the stop in 3 h 43 min (SIGNOFF PASS, setup +9.49 ps, hold +4.51 ps)
-       and routed the row clean, and the working session ended in the row's routing ECO, 5 h 43 min after the
-       start, before the row's sign-off and the own checks
+       and reached the row's GDS in 6 h 49 min; the row's sign-off failed setup by 1.36 ps at SS on 2 endpoints
+       from the input port ``south_out_credit[9]``, and its own checks were not read before the working session
+       ended
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.
