@@ -139,8 +139,9 @@ proc classify {inst} {
     set input [net_of [lindex [signal_terms $inst INPUT] 0]]
     set output [net_of [lindex [signal_terms $inst OUTPUT] 0]]
   }
-  # The stop's local round names its hold buffers local_hold_<n><suffix>
-  if {[regexp {^hold\d+$} $name] || [regexp {^local_hold_\d+$} $name]} {
+  # The stop's local round names its hold buffers local_hold_<n><suffix>, and
+  # the row's ECO its hold cells eco_hold_<n>
+  if {[regexp {^hold\d+$} $name] || [regexp {^(local|eco)_hold_\d+$} $name]} {
     return [expr {$buffer ? "hold buffers" : "unclassified"}]
   }
   if {$buffer && ([on_clock $output] || ([on_clock $input] && ($output eq "" || [llength [loads $output]] == 0)))} {

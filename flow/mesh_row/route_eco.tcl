@@ -25,13 +25,23 @@ if { $retry } {
 set block [ord::get_db_block]
 
 if { !$retry } {
+  # Extracted parasitics, one rule set for both corners, read before the SDC:
+  # its port budgets count from the register nearest the mean clock arrival,
+  # and that register is chosen when the SDC is sourced. Chosen on the
+  # database without parasitics, it was west_stage/inner_in_valid, whose
+  # extracted arrival at SS stands 11.6 ps before that of sign-off's choice,
+  # and the repairs saw +14.4 ps where sign-off read -1.36 ps on
+  # south_out_credit[9] (run signoff-4). Chosen on the extracted row with both
+  # corners loaded, the same path reads -2.4 ps with sign-off's parasitics,
+  # 1.0 ps under sign-off's figure.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
   set ::clock_tree_built 1
   source $::env(ROW_FLOW_SDC)
   set_propagated_clock [all_clocks]
-
-  # Extracted parasitics, one rule set for both corners
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach key [array names ::clock_arrival::chosen] {
+    puts "ECO: port budgets count from [lindex [split $key ,] 1]"
   }
 
   proc eco_report { label } {
@@ -125,6 +135,10 @@ if { !$retry } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {sizeup} -skip_pin_swap
+    eco_report "after repair_timing"
+    source $::env(ROW_FLOW_DIR)/hold_patch.tcl
+    eco_patch_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+    eco_report "after the hold cells"
   }
 
   # Legalize only the new and resized cells

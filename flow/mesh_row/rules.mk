@@ -188,11 +188,17 @@ $(MESH_ROW_BUILD)/route.odb: $(MESH_ROW_STAMPS)/route.sha
 # routes again the nets it changed and those with a router marker, and on a
 # pin without an access point routes again in a new session.
 # The setup margin of the repair round covers the gap between the ECO's
-# timing and sign-off's: on south_out_credit[5] in run row-9 the flow's final
-# report read +4.2 ps and sign-off -1.4 ps, after a hold buffer that the round
-# placed with 5 ps kept. The hold margin covers the gap between the row read
-# on the stop's views and the flat row: with 5 ps kept, flat timing read hold
-# 2.0 ps short on 22 stop-to-row endpoints at FF (run row-9).
+# timing and sign-off's. The larger part of that gap was the register that the
+# port budgets count from, which the round chose before it read the extracted
+# parasitics (run signoff-4: +14.4 ps in the round, -1.36 ps at sign-off on
+# south_out_credit[9]; run row-9: +4.2 and -1.4 ps on south_out_credit[5]).
+# It now reads them first (flow/mesh_row/route_eco.tcl), and what is left is
+# the choice of one register for both corners, which sign-off makes a corner
+# at a time: 1.0 ps of setup and 0.4 ps of hold, both on the safe side, on
+# signoff-4's row. The hold margin covers the gap between the row read on the
+# stop's views and the flat row: with 5 ps kept, flat timing read hold 2.0 ps
+# short on 22 stop-to-row endpoints at FF (run row-9). Where repair_timing
+# stops short of it, flow/mesh_row/hold_patch.tcl adds a hold cell.
 MESH_ROW_ECO_HOLD_MARGIN ?= 10
 MESH_ROW_ECO_SETUP_MARGIN ?= 10
 MESH_ROW_TAPS_RESULTS := $(MESH_ROW_BUILD)/results/asap7/mesh_row/eco_taps
@@ -201,8 +207,8 @@ mesh_row-eco: $(MESH_ROW_BUILD)/eco.odb
 MESH_ROW_ECO_ARGS = ECO_HOLD_MARGIN=$(MESH_ROW_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(MESH_ROW_ECO_SETUP_MARGIN) \
   ECO_TRIM=$(MESH_ROW_ECO_TRIM)
 $(MESH_ROW_STAMPS)/eco.sha: $(MESH_ROW_BUILD)/route.odb $(MESH_ROW_CONFIG) constraints/mesh_row/flow.sdc \
-    $(addprefix flow/mesh_row/,eco_extract.tcl route_eco.tcl clock_arrivals.tcl net_names.tcl global_route_setup.tcl \
-      global_route_done.tcl) \
+    $(addprefix flow/mesh_row/,eco_extract.tcl route_eco.tcl hold_patch.tcl clock_arrivals.tcl net_names.tcl \
+      global_route_setup.tcl global_route_done.tcl) \
     flow/eco/route_retry.tcl \
     mesh_row_force
 	$(call mesh_row_stamp,,$(MESH_ROW_ECO_ARGS))
