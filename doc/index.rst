@@ -12,3 +12,4 @@ built in ASAP7 for 1.1 GHz.
    models
    design_review
    integration
+   release-notes

@@ -1,17 +1,17 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run row-11), which the
+The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run signoff-5), which the
 chip places once for each of the eight rows of its 8x8 mesh, between the core tiles to the north and the
 last-level cache slices to the south. It holds eight mesh stops (``stop0`` at the west end to ``stop7`` at the
 east end) and the row's own logic in channels of 8.64 um (north and south) and 5.184 um (ends). It has no
 macros. What is seen at its ports is specified in *Interface of the mesh row and the mesh stop*, and its
 structure in *Plan of the mesh row*.
 
-**Both levels read SIGNOFF PASS, and the row is not yet released.** Its GDS and views come from run row-11
-(commit ac39486), built on the stop of run stop-8; the row reads SIGNOFF PASS with 31 groups passed and the
-stop with 28. Two of our own checks, flat timing and the clock report, still fail; they are listed under Open
-items.
+**Release 1.0. Both levels read SIGNOFF PASS.** The GDS and views come from run signoff-5 (commit ed3cb62):
+the row reads SIGNOFF PASS with 31 groups passed, also with ``--release``, and the stop, whose databases are
+those of run signoff-4 (commit 8b5e433), with 28. Two of our own checks, flat timing (hold at FF, stop to
+row) and the clock report, still fail; they are listed under Open items.
 
 Placement
 ---------
@@ -27,8 +27,9 @@ Pins
 ----
 
 All budgets are external delays, input and output alike, with a minimum of 0 ps. They count from the clock at
-one of the row's own registers near the mean arrival, which sign-off found 557 ps after ``mesh_clk`` at SS and
-350 ps at FF (run row-7). The partner's side of each path must fit in its budget at SS and hold at FF, its own
+one of the row's own registers near the mean arrival, which sign-off found 620.5 ps after ``mesh_clk`` at SS
+and 338.3 ps at FF on the row of run signoff-4, whose clock tree the released row keeps (run row-7: 557 and
+350 ps). The partner's side of each path must fit in its budget at SS and hold at FF, its own
 skew to the row included. Sign-off drives every input with a ``BUFx2_ASAP7_75t_R`` and loads every output with
 4 fF.
 
@@ -272,8 +273,8 @@ Power
 -----
 
 At power-virus activity (the testbench's run that drives every port of every stop as fast as credits allow for
-20,000 cycles, payloads toggling half their bits) sign-off reads 80.4 mW for the row at TT (run row-11), about
-115 mA for each rail at 0.70 V. One stop alone reads 8.86 mW (run stop-8).
+20,000 cycles, payloads toggling half their bits) sign-off reads 80.4 mW for the row at TT (run signoff-5), about
+115 mA for each rail at 0.70 V. One stop alone reads 8.86 mW (runs signoff-4 and signoff-5).
 
 Timing the row
 --------------
@@ -331,34 +332,42 @@ At the chip the Liberty models stand for the row, but they leave some things out
 - The models give the row's clock insertion as OpenSTA's ``write_timing_model`` writes it, and there the
   minimum clock tree path stands above the maximum (489 and 540 ps against 332 and 360 ps at SS, run row-7).
   Balance the chip's tree on the mean arrival of the row's port registers from flat timing instead.
+- ``write_timing_model`` gives each output one clock-to-output arc, from its longest path, in every corner's
+  model. Hold into the chip from the row's outputs, read on ``mesh_row_ff.lib``, is therefore too kind by the
+  difference between an output's longest and shortest path. The same holds for the stop's views inside the
+  row: in run signoff-5 the fast view gave ``stop7`` 301 ps from ``clk`` to ``east_out_flit[140]``, whose
+  shortest path in the flat row takes about 171 ps. Time hold at the row's outputs from the netlist and SPEF in
+  ``build/handoff``, as flat timing does, not from the models.
 
 ``scripts/flat_timing.sh`` times the row flat, with both levels' final netlists and sign-off's SS and FF
 parasitics, in both modes at both corners, with the port budgets counted from the mean arrival of the row's
 own registers as at sign-off. Flat timing reads worse than sign-off on the stop's views at the local inputs,
 since the views carry no variation inside a stop.
 
-.. list-table:: Sign-off on the stop's views against flat timing (run row-11)
+.. list-table:: Sign-off on the stop's views against flat timing (run signoff-5)
    :header-rows: 1
 
    * - check
      - sign-off, stops as views
      - flat
    * - ``func`` setup, SS
-     - +6.6 ps (``south_in_flit[470]`` into stop 3's south stage), the local inputs met
-     - -8.7 ps on 16 local inputs: the header bits of the local flit (``local_in_flit[143:134]``) into the stops'
-       route compute and ``head_route`` registers (TNS -62.8 ps); ``local_in_valid`` met
-   * - ``func`` and ``shift`` hold, FF
-     - +3.4 ps
-     - +1.7 ps (stop 4's egress into the south stage); the scan inputs met
-   * - stop to stop
-     - not reported apart
-     - setup +73.0 ps (SS)
+     - +8.63 ps, the local inputs met
+     - +5.2 ps; every class met, the header bits of the local flit (``local_in_flit[143:134]``) included
+   * - ``func`` hold, FF
+     - +10.04 ps
+     - -5.3 ps on 132 stop-to-row endpoints (TNS -281.9 ps), worst ``stop7`` egress into
+       ``east_stage/outer_out_flit[140]``; every other class met
+   * - ``shift`` hold, FF
+     - +9.34 ps
+     - -5.3 ps on the same stop-to-row endpoints; the scan inputs met
+   * - ``shift`` setup, SS
+     - +837.7 ps
+     - +837.7 ps
 
-The stop of run stop-8, under the row of these figures, closes ``local_in_valid`` and the other local inputs
-that end at a register or clock gate at 395 ps, which covers the row's delivery of about 382 ps, but keeps
-350 ps on the header bits (design review, row 23). On that row the header bits close flat only if the chip's
-side takes at most about 311 ps at SS, not 320. The stop of run stop-9 closes the header bits at 395 ps too
-(design review, row 24), with setup +8.43 ps, but no row built on it has reached sign-off or flat timing yet.
+The hold miss is the views' single clock-to-output arc (above): the row's flow repaired hold on the stop's
+longest clock-to-output paths, so its hold cells stop short on the shortest ones. On the row of run row-11
+flat hold read +1.7 ps and setup -8.7 ps at the header bits; the stop of run stop-9, under this row, closes the
+header bits at 395 ps (design review, row 24), and flat setup now passes.
 
 IR per stop instance
 --------------------
@@ -366,11 +375,11 @@ IR per stop instance
 The IR limit is 3% per rail (21.0 mV at 0.70 V) at 1.25 times power-virus power, and it is held in every stop
 instance. ``scripts/ir_instances.sh`` takes each instance's own power-virus activity, scales the stop's map to
 1.25 times it, and adds the row grid's drop at that instance's pins at the same scale. Sign-off holds each
-level to its own share at power-virus power. The row's grid read VDD 0.93% and VSS 1.18% against 1.4% (run
-row-11, with one more VDD strap in each end channel; 1.65% on VDD in run row-9), and the stop read VSS 0.82% and
-VDD 0.37% against 1.0% (run stop-8).
+level to its own share at power-virus power. The row's grid read VDD 0.99% and VSS 1.18% against 1.4% (run
+signoff-5; 1.65% on VDD in run row-9, before one more VDD strap in each end channel), and the stop read VSS
+0.82% against 1.0% (runs signoff-4 and signoff-5; VDD 0.37% in run stop-8).
 
-.. list-table:: Worst drop at 1.25 times power-virus power (run row-11, on the routed stop of run stop-8)
+.. list-table:: Worst drop at 1.25 times power-virus power (run signoff-5, ``build/handoff/ir/worst.csv``)
    :header-rows: 1
 
    * - instance
@@ -379,59 +388,59 @@ VDD 0.37% against 1.0% (run stop-8).
      - VSS (%)
      - VSS at x, y (um)
    * - ``stop0``
-     - 1.158
+     - 1.159
      - 66.3, 34.6
-     - 2.446
+     - 2.457
      - 5.4, 25.1
    * - ``stop1``
-     - 0.988
-     - 290.2, 27.5
+     - 0.987
+     - 267.2, 23.8
      - 0.875
      - 226.9, 34.8
    * - ``stop2``
      - 1.232
      - 480.8, 28.6
-     - 1.066
+     - 1.065
      - 326.8, 25.1
    * - ``stop3``
-     - 1.222
+     - 1.223
      - 566.3, 45.9
-     - 1.034
+     - 1.033
      - 490.5, 25.1
    * - ``stop4``
-     - 1.208
+     - 1.192
      - 772.3, 27.5
-     - 1.218
+     - 1.219
      - 648.2, 25.1
    * - ``stop5``
-     - 1.195
+     - 1.194
      - 869.8, 34.6
-     - 1.189
+     - 1.188
      - 808.9, 25.1
    * - ``stop6``
-     - 0.928
+     - 0.927
      - 1,070.7, 23.8
      - 0.865
      - 1,030.4, 34.8
    * - ``stop7``
-     - 2.119
+     - 2.125
      - 1,284.7, 28.6
-     - 0.911
+     - 0.901
      - 1,209.2, 45.6
    * - row's own cells
-     - 1.680
-     - 1,293.7, 29.2
-     - 1.895
-     - 0.4, 24.0
+     - 1.755
+     - 1,293.8, 21.6
+     - 1.863
+     - 0.7, 22.9
 
 Each figure is the instance's worst point with the row's drop at its nearest tap, and each lies where the hand-off's
 ``ir/worst.txt`` puts it, in um from the row's south-west corner. The limit is 3% on every line. The worst instance,
-``stop0`` VSS, is 1.03% of its own and 1.45% of the row's.
+``stop0`` VSS, is 1.03% of its own and 1.46% of the row's (run signoff-5, ``build/ir_instances/report.txt``).
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure. All are from run row-11 (commit ac39486).
+Each item stands in ``signoff/pending`` with its figure. All are from run signoff-5 (commit ed3cb62).
 
 .. list-table::
    :header-rows: 1
@@ -439,24 +448,19 @@ Each item stands in ``signoff/pending`` with its figure. All are from run row-11
    * - item
      - figure
    * - flat timing
-     - setup 8.7 ps short at SS on 16 endpoints of the local flit's header bits (table under Timing the row);
-       hold met
+     - hold 5.3 ps short at FF on 132 stop-to-row endpoints (``stop7`` into the east stage), in ``func`` and
+       ``shift`` (table under Timing the row); setup met
    * - clock differences
-     - 20 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 92.9 ps) and 29 over the
-       36 ps allowed for hold at FF (to 65.1 ps); sign-off and flat timing meet setup and hold on every such pair
-   * - clock slew at TT
-     - met on this row, but thin: ``reset_stretch/stop_rst_n[1]``'s clock pin reads 59.8 ps against 60 ps, at the
-       end of a 100 um leaf net, after its driver moved to SLVT. The row rebuilt on run stop-9 read 73.7 ps there
-       (run row-12). The tree step now keeps leaf and lockup buffers by their registers, which a trial build
-       shows only before routing (run signoff-2)
+     - 25 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 86.3 ps) and 34 over the
+       36 ps allowed for hold at FF (to 56.1 ps); sign-off meets setup and hold on every such pair, flat timing
+       setup on every pair
    * - timing models
-     - the row's minimum clock tree path stands above its maximum (under Timing the row)
+     - the row's minimum clock tree path stands above its maximum, and each output has one clock-to-output arc,
+       its longest path (under Timing the row)
    * - clean build
-     - one ``make signoff`` from a clean checkout has not yet finished: run signoff-4 (commit 8b5e433, routing
-       sessions on 14 threads) signed off the stop in 3 h 43 min (SIGNOFF PASS, setup +9.49 ps, hold +4.51 ps)
-       and reached the row's GDS in 6 h 49 min; the row's sign-off failed setup by 1.36 ps at SS on 2 endpoints
-       from the input port ``south_out_credit[9]``, and its own checks were not read before the working session
-       ended
+     - the release build is run signoff-4's clean call (commit 8b5e433) continued at commit ed3cb62 from the row's
+       routing ECO (run signoff-5); one ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels
+       has not been run (about 7.5 hours on the build machine)
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.

@@ -275,6 +275,19 @@ routing; runs that did not reach them read "not run".
      - 0 (stop's and row's routers)
      - 6,508.5 (die, stop)
      - ``signoff-4.rst``
+   * - signoff-5, ``make signoff`` in signoff-4's build at ed3cb62 (the row's routing ECO onward)
+     - both
+     - row: ECO routed clean in one session, GDS in 52 min; SIGNOFF PASS, 31 passed, also with ``--release``;
+       stop: SIGNOFF PASS, 28 passed (signoff-4's databases); own checks: scan shift (both), stop clock report,
+       floorplans, IR instances and hand-off pass; row clock report and flat timing (hold -5.3 ps, stop to row)
+       fail
+     - +8.63 (row, sign-off, extracted)
+     - 0
+     - +9.34 (FF, row, ``shift``)
+     - not run (incremental)
+     - 0 (row's ECO router: 589, 388, 376, 0)
+     - 74,882.9 (die, row)
+     - ``signoff-5.rst``
    * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
      - ``mesh_stop``
      - ECO detailed route, one session, routed clean (three sessions in signoff-2)

@@ -1,0 +1,132 @@
+Release notes, mesh row 1.0
+===========================
+
+Release 1.0 hands the Quabbin-MS mesh row to chip integration as a hard block in ASAP7. The row is one row of
+the 8x8 on-die mesh of a 64-core server processor. It holds eight identical mesh stops, hardened once as
+``mesh_stop`` and placed east edge against west edge, and the row's own logic (``mesh_row``): the throttle hub,
+the boundary stages on the sixteen north and south links, the row-end stages, the clock multiplexer and the
+reset synchronizer. Each stop routes 144-bit flits on two virtual channels between its north, south, east, west
+and local ports, with five ingress entries per port (E = 5), and raises a starvation flag that throttles local
+injection at the other seven stops. The RTL is frozen at commit 7672890.
+
+Every figure below comes from run signoff-5, ``make signoff`` at commit ed3cb62 in the build of run signoff-4
+(commit 8b5e433), which ran again the row's routing ECO and every stage after it; the stop's databases are
+signoff-4's. The release commit hands over that run's views unchanged (records in ``runs/signoff-4.rst`` and
+``runs/signoff-5.rst``).
+
+Status
+------
+
+Both levels read SIGNOFF PASS from the installed ``signoff`` command, also with ``--release``: the row with
+31 groups passed (run signoff-5) and the stop with 28 (runs signoff-4 and signoff-5). Our own checks of the
+release build: scan shift at both levels, the stop's clock report, the floorplan checks at both levels, the IR
+of every stop instance at 1.25 times power-virus power and ``make handoff`` pass; flat timing of the row and
+the row's clock report fail (Open items). The two levels have not read SIGNOFF PASS in one ``make signoff``
+from a clean checkout: that call takes about 7.5 hours on the build machine, and the fix of the row's last
+sign-off miss (commit ed3cb62) came after the clean call of run signoff-4.
+
+Contents
+--------
+
+``make handoff`` writes every view to ``build/handoff/`` with a manifest of sizes, hashes and the commit, and
+reads each one back into the tool that uses it. How to place, supply and time the row is given in *Integrating
+the mesh row*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``mesh_row.gds``, with the eight stops merged in
+   * - abstract
+     - ``mesh_row.lef``, supply pins on M9 alone
+   * - timing models
+     - ``mesh_row_ss.lib``, ``mesh_row_tt.lib``, ``mesh_row_ff.lib`` (``func``; one clock-to-output arc an
+       output, its longest path)
+   * - netlists
+     - ``mesh_row.v`` and ``mesh_stop.v``
+   * - parasitics
+     - ``mesh_row_ss.spef``, ``mesh_row_tt.spef``, ``mesh_row_ff.spef`` and the same for ``mesh_stop``
+   * - constraints
+     - ``mesh_row_func.sdc``, ``mesh_row_shift.sdc``
+   * - IR maps
+     - ``ir/stop0.csv`` to ``ir/stop7.csv`` and ``ir/row.csv`` (drop at every cell), a picture of each rail of
+       each (``ir/stop0_VDD.png`` and so on), ``ir/worst.csv`` and ``ir/worst.txt``
+
+Figures
+-------
+
+Timing is at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at FF as well. Power and IR are at TT
+(0.70 V) under the testbench's power-virus activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - stop (``mesh_stop``)
+     - row (``mesh_row``)
+   * - setup at SS, sign-off
+     - met at 909 ps
+     - +9.49 ps
+     - +8.63 ps (stops as views)
+   * - hold at FF, sign-off
+     - met
+     - +4.51 ps
+     - +9.34 ps (``shift``), +10.04 ps (``func``)
+   * - flat timing of the row, own check
+     - met
+     -
+     - setup +5.2 ps at SS; hold -5.3 ps at FF on 132 stop-to-row endpoints (FAIL)
+   * - static drop at power-virus power, sign-off
+     - 1.0% (stop), 1.4% (row)
+     - VSS 0.82%
+     - VDD 0.99%, VSS 1.18%
+   * - static drop at 1.25 times power-virus power, own check
+     - 3% per rail
+     - worst instance ``stop0``, VSS 2.46%
+     - row's own cells, VSS 1.86%
+   * - power at power-virus activity (TT)
+     -
+     - 8.86 mW
+     - 80.4 mW
+   * - clock slew at TT
+     - 60 ps
+     -
+     - 26.8 ps
+   * - routed cells
+     -
+     - 26,398
+     - 26,690 of the row's own, and 8 stops
+   * - outline
+     - 6,509 um2 (stop), 78,991 um2 (row)
+     - 160.704 x 40.500 um
+     - 1,296.000 x 57.780 um
+   * - DRC, LVS, routing
+     - clean
+     - 0 in 36 windows, clean, no marker
+     - 0 in 156 windows, clean, no marker
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` with its figure.
+
+* Flat timing of the row misses hold at FF by 5.3 ps on 132 stop-to-row endpoints (``stop7`` into the east
+  row-end stage), in both modes, where sign-off on the stop's views reads +10.04 ps. The stop's views, as
+  ``write_timing_model`` writes them, carry each output's longest clock-to-output path alone, so the row's
+  hold repair did not see the shortest ones. The row's own models in the hand-off have the same property:
+  time hold at the row's outputs from its netlist and SPEF.
+* The clock report: 25 stop-to-row pairs over the plan's 56 ps setup clock difference at SS (to 86.3 ps) and
+  34 over its 36 ps hold difference at FF (to 56.1 ps), after three attempts. Sign-off meets setup and hold on
+  every pair, and flat timing meets setup on every pair.
+* One ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels has not been run (see Status).
+
+Not checked
+-----------
+
+The DRC deck ran on 36 of the stop's 85 windows and on 156 of the row's 780, as sign-off draws them, so the
+other windows were not checked. The kit has no LVS deck: sign-off traced the metal and vias to the cells' pins
+and extracted no device, and the stops were traced to their pins only in the row's LVS. The scan shift
+simulation shifts through every chain but applies no test pattern, so stuck-at coverage was not measured.

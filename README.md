@@ -10,55 +10,51 @@ under a power-virus load.
 
 ![Routed row](runs/mesh_row.png)
 
-The routed row of run row-11 (`make routed-pictures`): the whole row on top, then stop 3 with its north and
-south channels. Stops are grey, flops orange, hold buffers crimson, port buffers blue, the clock tree green and
-other logic grey; the M9 bump straps are purple and the M7 straps light blue. The boundary stages sit in the
-channels right over and under each stop's pins, and the local port buffers along the east half of the south
-channel. `runs/mesh_stop.png` is the routed stop of run signoff-3.
+The routed row of run signoff-5 (`make routed-pictures`, commit ed3cb62): the whole row on top, then stop 3
+with its north and south channels. Stops are grey, flops orange, hold buffers crimson, port buffers blue, the
+clock tree green and other logic grey; the M9 bump straps are purple and the M7 straps light blue. The boundary
+stages sit in the channels right over and under each stop's pins, and the local port buffers along the east half
+of the south channel. `runs/mesh_stop.png` is the routed stop of the same run.
 
-**Status: not signed off and not yet released. The RTL is frozen.** Each level has read SIGNOFF PASS, but
-never both in one `make signoff` from a clean checkout, and two of our own checks of the row still fail.
+**Version 1.0 (tag `v1.0`). Both levels read SIGNOFF PASS; two of our own checks of the row fail and stand
+open.** The RTL is frozen. The hand-off views come from run signoff-5 (commit ed3cb62), whose results this
+README and the integration notes give; `doc/release-notes.rst` has the release notes.
 
 What stands:
 
-- The stop reads SIGNOFF PASS, 28 passed, with setup +9.49 ps at SS and hold +4.51 ps at FF, and also with
-  `--release`, from `make signoff` in a clean checkout (run signoff-4, commit 8b5e433). Its build took 3 h 43
-  min in that call, with the routing sessions on 14 threads; every database up to the routed one is the same
-  as at 4 and 8 threads (run signoff-3), and its ECO and local round each routed in one session.
-- The row last read SIGNOFF PASS, 31 passed, with setup +6.6 ps and hold +3.4 ps, static drop 0.93% (VDD) and
-  1.18% (VSS) against 1.4%, and DRC, LVS and routing clean (run row-11, commit ac39486). That row was built on
-  the stop of run stop-8, not on today's stop. The figures of the row in the table below are run row-11's.
-- The row's own scan shift and `make handoff` passed on run row-11.
+- The row reads SIGNOFF PASS, 31 passed, also with `--release`: setup +8.63 ps at SS, hold +9.34 ps at FF,
+  static drop 0.99% (VDD) and 1.18% (VSS) against 1.4%, clock slew 26.8 ps at TT, and DRC, LVS and routing
+  clean (run signoff-5, commit ed3cb62). The stop reads SIGNOFF PASS, 28 passed: setup +9.49 ps,
+  hold +4.51 ps (runs signoff-4 and signoff-5, the same stop databases; `--release` in run signoff-4).
+- Our own checks of that run that pass: scan shift at both levels, the stop's clock report, the floorplan
+  checks at both levels, the IR of every stop instance at 1.25 times power-virus power and `make handoff`.
+- The row's miss of run signoff-4 (setup -1.36 ps on `south_out_credit[9]`) had its cause in the routing ECO,
+  which chose the register that the port budgets count from before it read the extracted parasitics, 11.6 ps
+  before sign-off's choice. The ECO now reads them first and gives a hold cell to each endpoint that its hold
+  repair leaves under the margin (commit ed3cb62).
 
 What is open (each stands in `signoff/pending` with its figure):
 
-- Flat timing of row-11 failed by 8.7 ps of setup at SS on 16 endpoints of the local flit's header bits, which
-  that stop closed at 350 ps while the row delivers them at about 382 ps (design review, rows 21 and 23). The
-  stop now closes them at 395 ps (design review, row 24), but no row built on it has been timed flat yet.
-- The clock report finds stop-to-row clock differences over the plan's figures, after three attempts
-  (runs row-6 to row-8).
-- The row built on stop-9 stopped at its clock slew stage, with three register clock pins over 60 ps at TT,
-  worst 73.7 ps (run row-12). With the tree step's leaf and lockup buffers by their registers (commits bd6604b
-  and d1e06ea), the routed row of run signoff-3 read 30.6 ps at worst on every register clock pin, before its
-  routing ECO; no row with these steps has reached sign-off yet.
-- The one clean run of both levels in one call (run signoff-4, commit 8b5e433) reached the row's GDS in 6 h 49
-  min, with the row routed clean and its routing ECO in one session, but the row's sign-off failed setup by 1.36
-  ps at SS on 2 endpoints from the input port `south_out_credit[9]` into the south boundary stage of stop 4, and
-  the row's own checks were not read before the working session ended. Release 1.0 waits on that row.
+- Flat timing of the row fails hold at FF by 5.3 ps on 132 stop-to-row endpoints (stop 7 into the east
+  row-end stage, in `func` and `shift`), where sign-off on the stop's views reads +10.04 ps at worst. The stop's
+  timing views carry one clock-to-output arc an output, from its longest path (301 ps at FF on
+  `east_out_flit[140]`, whose shortest path takes about 171 ps), so the row's flow and sign-off read those hold paths
+  too kindly. Not yet repaired. Flat setup passes (+5.2 ps at SS), the header bits' miss of run row-11 included.
+  The row's own Liberty views (`make handoff`) are written the same way: chip integration should time hold
+  into the row's outputs flat, or from the row's netlist and SPEF (see the integration notes).
+- The clock report finds 25 stop-to-row pairs over the plan's 56 ps setup clock difference at SS (to 86.3 ps)
+  and 34 over its 36 ps hold difference at FF (to 56.1 ps), after three attempts (runs row-6 to row-8).
+- The two levels have not read SIGNOFF PASS in one `make signoff` from a clean checkout. Run signoff-4 (commit
+  8b5e433) was that call: it reached the row's GDS in 6 h 49 min and the row's sign-off missed setup by
+  1.36 ps. Run signoff-5 is `make signoff` in that build at commit ed3cb62, which ran again only the row's
+  routing ECO and what follows it (52 min to the row's GDS, 1 h 31 min to the row's sign-off). A clean call
+  takes about 7.5 hours on this machine.
 
-Two of the stop's three ECO routing sessions were lost to nets whose wires meet on one of their pins exactly
-on a gcell line, which stops the router with DRT-1231 in a later session. The ECO's routing step now takes the
-wires off such nets first (commit ab6e428), and in run signoff-4 the stop's ECO and local round each routed
-clean in one session.
-
-The RTL is frozen as it stands since commit 7672890, and a later change needs a reason from a report, a review
-or a failing test. CI runs the function checks (design, bench, coverage and mutants) on both levels, the
-stop's flow through placement and the early sign-off of both levels.
-
-Known weaknesses, besides the open items in `signoff/pending`: in run row-11 one register clock pin
-(`reset_stretch/stop_rst_n[1]`) met the 60 ps clock slew limit at TT by 0.2 ps, at the end of a 100 um leaf
-net, after its driver moved to SLVT, and in run row-12 the same pin read 73.7 ps (see above); the ECO steps that find changed nets, legalize the new cells
-and route them again stand in three scripts (`flow/eco/route_eco.tcl`, `flow/mesh_row/route_eco.tcl` and
+Known weaknesses, besides the open items in `signoff/pending`: the stop's ECO (`flow/eco/route_eco.tcl`,
+`flow/eco/vt_swap_eco.tcl`) also sources its SDC before it reads the extracted parasitics, so its port budgets
+count from a register chosen without them; the stop signs off with +9.49 and +4.51 ps, but the size of that
+gap at the stop was not measured. The ECO steps that find changed nets, legalize the new cells and route them
+again stand in three scripts (`flow/eco/route_eco.tcl`, `flow/mesh_row/route_eco.tcl` and
 `flow/eco/eco_steps.tcl`, which only the stop's local round uses yet), and the stop's two routing retry loops
 repeat each other in `flow/mesh_stop/rules.mk`; the first two were left as they were last proven. The swap of a
 routed cell to its SLVT twin is also written twice, in `flow/mesh_row/clock_slew.tcl` and
@@ -67,7 +63,8 @@ in the trial of run signoff-2, `clkbuf_1_0__f_clock_registers_4` drove 13 regist
 the farthest 53.6 um away. The clock slew stage's search step extracts the row without renaming the 181 nets
 that share a name with an instance, so the timer drops the parasitic elements on their nodes (1,000 STA-1652
 warnings); on the routed row of run signoff-3 the worst pin read 30.6 ps with and without the renaming, but the
-step as committed does not rename.
+step as committed does not rename. The row ECO's hold repair (`repair_timing -hold`) reports no buffers in its
+table while its slack moves, so the number of buffers it added is read from the cell count alone.
 
 ## Targets and results
 
@@ -76,29 +73,30 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | target | specification | measured | run |
 |---|---|---|---|
 | mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +9.49 ps, hold +4.51 ps (FF); every local input, the header bits included, at 395 ps | signoff-4 (8b5e433) |
-| stop sign-off | SIGNOFF PASS | PASS, 28 passed, also with `--release` | signoff-4 (8b5e433) |
+| stop sign-off | SIGNOFF PASS | PASS, 28 passed, also with `--release` | signoff-4 (8b5e433); PASS, 28 passed, in signoff-5 (ed3cb62) |
 | stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-4 (8b5e433) |
 | stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82% | signoff-4 (8b5e433); VDD 0.37% in stop-8 |
-| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.45% (stop0 VSS), row's own cells 1.90% (VSS) | `scripts/ir_instances.sh` on stop-8 and row-11 |
-| row static IR at power-virus power | 1.4% (row's share) | VDD 0.93%, VSS 1.18% (one more VDD strap in each end channel; 1.65% in row-9) | row-11 (ac39486) |
-| row sign-off | SIGNOFF PASS | PASS, 31 passed (the first sign-off of the build failed one clock pin's slew at TT, 61.0 ps against 60; the clock slew stage took it to 59.8 ps) | row-11 (ac39486) |
-| row setup and hold (sign-off, extracted) | met | setup +6.6 ps, hold +3.4 ps (FF, `shift`) | row-11 |
-| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | row-11 |
-| row slew | at most 0.32 ns | 0.222 ns at SS, the hub's inputs 0.162 ns | row-8 |
-| row flat timing (own check) | met | FAIL: setup -8.7 ps on 16 endpoints of the local flit's header bits; hold met (+1.7 ps) | row-11 |
-| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 20 pairs to 92.9 ps, 29 pairs to 65.1 ps | row-11 |
-| row scan shift (own check) | every chain shifts | PASS | row-11 |
-| hand-off views (own check) | every view written and read back | HANDOFF PASS | row-11 |
+| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.46% (stop0 VSS), row's own cells 1.86% (VSS) | `scripts/ir_instances.sh` in signoff-5 (ed3cb62) |
+| row static IR at power-virus power | 1.4% (row's share) | VDD 0.99%, VSS 1.18% | signoff-5 (ed3cb62) |
+| row sign-off | SIGNOFF PASS | PASS, 31 passed, also with `--release` | signoff-5 (ed3cb62) |
+| row setup and hold (sign-off, extracted, on the stop's views) | met | setup +8.63 ps (SS), hold +9.34 ps (FF, `shift`; +10.04 ps in `func`) | signoff-5 |
+| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | signoff-5 |
+| row slew | at most 0.32 ns | 0.253 ns at SS (`hub/_32_/Y`) | signoff-5 |
+| row clock slew at TT | at most 60 ps | 26.8 ps | signoff-5 |
+| row flat timing (own check) | met | FAIL: hold -5.3 ps at FF on 132 stop-to-row endpoints (stop 7 into the east stage); setup met (+5.2 ps at SS) | signoff-5 |
+| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 25 pairs to 86.3 ps, 34 pairs to 56.1 ps | signoff-5 |
+| row scan shift (own check) | every chain shifts | PASS | signoff-5 |
+| hand-off views (own check) | every view written and read back | HANDOFF PASS | signoff-5 (ed3cb62) |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
 | SLVT share | at most 32% of cells | stop 3.2% (833 of 26,398) after the ECO, row 4.2% of its logic cells routed | stop-9, row-9 |
 | stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 66.6% routed | signoff-3 (1263102) |
-| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-11 |
-| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | row-11 |
+| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-11; floorplan check PASS in signoff-5 |
+| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | signoff-5 |
 | cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,398 routed (5,123 hold buffers) | signoff-3 (1263102), `make cell-classes` |
-| row's own cells | 13,000 planned | 10,992 at synthesis, 26,796 routed (6,213 of them hold buffers) | row-11 |
-| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | row-11; signoff-4 (8b5e433) |
+| row's own cells | 13,000 planned | 10,992 at synthesis, 26,690 routed | signoff-5 |
+| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | signoff-5 (ed3cb62); signoff-4 (8b5e433) |
 
 ## Using the repository
 
@@ -144,5 +142,6 @@ read_slang, Verilator, Icarus Verilog, KLayout and, for `make model`, Debian's `
 
 The specification is in `doc/`: the plan with its floorplan, clocking and budgets (`doc/plan.rst`), the interface
 specification (`doc/interface.rst`), the protocol models (`doc/models.rst`), the review table
-(`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). `runs/` keeps the run table and a
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the release notes
+(`doc/release-notes.rst`). `runs/` keeps the run table and a
 record of each run that decided something.
