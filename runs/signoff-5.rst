@@ -178,8 +178,19 @@ the flat path from the stop's clock pin to the same output takes about 171 ps. T
 read 317 to 330 ps at the lightest load: ``write_timing_model`` wrote the output's longest path, and there is
 one arc for each output. The row's hold repair and sign-off both read stop-to-row hold from these arcs, so
 the miss was not seen before flat timing. It is listed in ``signoff/pending``; no repair was tried in this
-run. A probe that was to list the shortest and longest clock-to-output path of every stop output at FF crashed
-in OpenSTA (signal 11) and gave no figures.
+run.
+
+A probe after the run measured the size of the effect. The stop at FF alone, with its final parasitics and an
+output delay of 0 on every output, gave the shortest and longest clock-to-output arrival of each of the 762
+outputs that a register drives (``east_out_flit[140]``: 176.8 and 328.6 ps at no load; the view's table reads
+330.2 ps at its lightest load). A copy of the fast view with each such output's delay tables moved by the
+difference, read in place of the fast view on this run's row at FF with sign-off's parasitics, reads hold
+-19.40 ps (TNS -1,772.5 ps) on 203 endpoints, worst ``east_stage/outer_out_flit[140]``; with
+the view as written the same session reads +10.04 ps, as sign-off does. Such a view is thus about 14 ps more
+pessimistic than flat timing on the worst path (375.2 against 389.4 ps of arrival), since the row's 5% early
+derate then falls on the whole arc and no variation is taken back inside the stop. Repairing the row's hold
+against it would close flat timing with that much to spare, at the cost of setup on the same stop-to-row
+paths; that is not yet tried. The probe's scripts were not committed.
 
 Record and release
 ------------------
