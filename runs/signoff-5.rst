@@ -188,9 +188,14 @@ difference, read in place of the fast view on this run's row at FF with sign-off
 -19.40 ps (TNS -1,772.5 ps) on 203 endpoints, worst ``east_stage/outer_out_flit[140]``; with
 the view as written the same session reads +10.04 ps, as sign-off does. Such a view is thus about 14 ps more
 pessimistic than flat timing on the worst path (375.2 against 389.4 ps of arrival), since the row's 5% early
-derate then falls on the whole arc and no variation is taken back inside the stop. Repairing the row's hold
-against it would close flat timing with that much to spare, at the cost of setup on the same stop-to-row
-paths; that is not yet tried. The probe's scripts were not committed.
+derate then falls on the whole arc and no variation is taken back inside the stop. A second probe ran the repair part of the
+row's routing ECO (``flow/mesh_row/route_eco.tcl`` as committed, up to its hold cells, without routing) on
+this run's ECO input with that view for the fast corner: before the repairs hold read -19.50 ps (TNS
+-1,810.3 ps); ``repair_timing -hold`` took it to -0.37 ps, the setup sizing left it there with setup +10.02 ps,
+and the hold cells (111 HB1xp67) took it to +10.00 ps with setup still +10.02 ps, every endpoint given a cell.
+So the repair closes against such a view within both margins on the ECO's own timing; the routed result,
+sign-off and flat timing on it are not yet run, and the flow does not yet write or read the view. The probes'
+scripts were not committed.
 
 Record and release
 ------------------
