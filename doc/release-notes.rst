@@ -18,10 +18,10 @@ Status
 ------
 
 Both levels read SIGNOFF PASS from the installed ``signoff`` command, also with ``--release``: the row with
-31 groups passed (run signoff-5) and the stop with 28 (runs signoff-4 and signoff-5). Our own checks of the
-release build: scan shift at both levels, the stop's clock report, the floorplan checks at both levels, the IR
-of every stop instance at 1.25 times power-virus power and ``make handoff`` pass; flat timing of the row and
-the row's clock report fail (Open items). The two levels have not read SIGNOFF PASS in one ``make signoff``
+31 groups passed (run signoff-5) and the stop with 28 (runs signoff-4 and signoff-5; its ``--release`` in run
+signoff-4). Our own checks of the release build: scan shift at both levels, the stop's clock report, the
+floorplan checks at both levels, the IR of every stop instance at 1.25 times power-virus power and ``make
+handoff`` pass; flat timing of the row and the row's clock report fail (Open items). The two levels have not read SIGNOFF PASS in one ``make signoff``
 from a clean checkout: that call takes about 7.5 hours on the build machine, and the fix of the row's last
 sign-off miss (commit ed3cb62) came after the clean call of run signoff-4.
 
