@@ -61,6 +61,7 @@ module ingress_bank
   logic [ENTRIES-1:0] departed;
   logic [ENTRIES-1:0] head [CHANNELS];
   logic [ENTRIES-1:0] free_entry;
+  logic taking;
   logic [ENTRIES-1:0] write_entry;
   logic [CHANNELS-1:0] push;
   logic [FLIT_BITS-1:0] stored_flit;
@@ -97,13 +98,15 @@ module ingress_bank
 
   assign entry_valid = occupied & ~departed;
 
-  // Write into the lowest free entry
+  // Write into the lowest free entry. Nothing is taken in reset, because the entries, pointers and head routes
+  // that a write loads have no reset of their own, while the counts that say what they hold are held at zero.
+  assign taking = in_valid && rst_n;
   assign free_entry = ~entry_valid & (entry_valid + 1'b1);
-  assign write_entry = free_entry & {ENTRIES{in_valid}};
+  assign write_entry = free_entry & {ENTRIES{taking}};
 
   always_comb begin
     for (int v = 0; v < CHANNELS; v++) begin
-      push[v] = in_valid && in_vc == 1'(v);
+      push[v] = taking && in_vc == 1'(v);
     end
   end
 

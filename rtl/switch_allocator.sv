@@ -1,8 +1,8 @@
 // Separable input-first switch allocator of the stop. Each input picks, by round-robin between its channels, one
-// head that can leave (a consumed configuration packet, a discard, or a head whose egress entry is free), and each
-// output then grants one of the inputs that picked it, again by round-robin. The allocation is worked out from
-// registers as if every output's ready were high, and ready then withdraws its output's grant, so it only meets
-// the last AND of each grant.
+// head that can leave (a consumed configuration packet, a discard, or a head whose egress entry is free and whose
+// output's ready was high in the previous cycle), and each output then grants one of the inputs that picked it,
+// again by round-robin. The allocation is worked out from registers, and the current ready then withdraws its
+// output's grant, so it only meets the last AND of each grant.
 module switch_allocator
   import mesh_pkg::*;
 (
@@ -43,6 +43,7 @@ module switch_allocator
   logic [PORTS-1:0][PORTS-1:0] request;
   logic [PORTS-1:0][PORTS-1:0][PORTS-1:0] ahead;
   logic [PORTS-1:0][PORTS-1:0] kept;
+  logic [PORTS-1:0] ready_seen;
 
   // Inputs taking part
   for (genvar p = 0; p < PORTS; p++) begin : offer
@@ -63,6 +64,13 @@ module switch_allocator
     end
   end
 
+  // Ready as each output received it a cycle ago. A partner's ready falls only in its reset, which lasts many
+  // cycles, so a head for that output is passed over and the input's other channel can leave. Only in the first
+  // cycle of the partner's reset can such a head still be chosen and lose its grant to the current ready.
+  always_ff @(posedge clk) begin
+    ready_seen <= out_ready;
+  end
+
   // Heads that can leave
   for (genvar p = 0; p < PORTS; p++) begin : head
     for (genvar v = 0; v < CHANNELS; v++) begin : channel
@@ -70,7 +78,7 @@ module switch_allocator
       logic crossing;
 
       for (genvar o = 0; o < PORTS; o++) begin : egress_entry
-        assign free_at_output[o] = egress_free[o][v];
+        assign free_at_output[o] = egress_free[o][v] && ready_seen[o];
       end
 
       assign crossing = |(head_output[p][v] & free_at_output);
