@@ -64,4 +64,86 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/mesh_stop.lef
 }
 
+# Hold view for the row's flow. The model gives each output one clock-to-output
+# arc, from its longest path, while the shortest can be 150 ps quicker at this
+# corner, so the row would repair its hold paths from the stop against a late
+# arrival. This copy moves each output's arc to its shortest path.
+if { $corner eq "fast" } {
+  set_output_delay 0 -clock [get_clocks clk] [all_outputs]
+
+  # Shortest and longest arrival at each output, from OpenSTA's endpoint report
+  # (get_property on a path end crashes this build)
+  foreach delay {min max} {
+    report_checks -path_delay $delay -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+      -format end > $views/fast_$delay.rpt
+    set file [open $views/fast_$delay.rpt r]
+    foreach line [split [read $file] "\n"] {
+      if { [regexp {^(\S+)\s+(?:\(output\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name required arrival] } {
+        set arrival_${delay}($name) $arrival
+      }
+    }
+    close $file
+  }
+  set moved 0
+  foreach name [array names arrival_min] {
+    if { [info exists arrival_max($name)] } {
+      set shift($name) [expr { $arrival_min($name) - $arrival_max($name) }]
+      incr moved
+    }
+  }
+
+  # The view's time unit against OpenSTA's
+  set file [open $view r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set scale 1.0
+  foreach line $lines {
+    if { [regexp {time_unit\s*:\s*"1([munp]?)s"} $line -> prefix] } {
+      set view_unit [dict get {m 1e-3 u 1e-6 n 1e-9 p 1e-12 {} 1.0} $prefix]
+      set scale [expr { [sta::time_ui_sta 1.0] / $view_unit }]
+      break
+    }
+  }
+
+  set pin ""
+  set related ""
+  set edge ""
+  set table ""
+  set text {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
+      set pin $name
+    } elseif { [regexp {^\s*timing\s*\(} $line] } {
+      set related ""
+      set edge ""
+    } elseif { [regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> name] } {
+      set related $name
+    } elseif { [regexp {timing_type\s*:\s*"?([^";]+)"?} $line -> name] } {
+      set edge $name
+    } elseif { [regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> name] } {
+      set table $name
+    } elseif { [regexp {^\s*\}} $line] } {
+      set table ""
+    }
+    if { $table ne "" && $related eq "clk" && $edge eq "rising_edge" && [info exists shift($pin)]
+         && [regexp {^(\s*values\s*\(|\s*)(".*")(.*)$} $line -> head numbers tail] } {
+      set delta [expr { $shift($pin) * $scale }]
+      set rows {}
+      foreach row [regexp -all -inline {"[^"]*"} $numbers] {
+        set values {}
+        foreach value [split [string trim $row {"}] ","] {
+          lappend values [format %.5f [expr { max(0.0, [string trim $value] + $delta) }]]
+        }
+        lappend rows "\"[join $values ,]\""
+      }
+      set line "$head[join $rows {, }]$tail"
+    }
+    lappend text $line
+  }
+  set file [open $views/mesh_stop_fast_hold.lib w]
+  puts -nonewline $file [join $text "\n"]
+  close $file
+  puts "hold view: $moved output arcs moved to their shortest paths"
+}
+
 puts "mesh_stop $corner view from [file tail $database], stage $stage"

@@ -24,11 +24,14 @@ STOP_VIEWS ?= $(ROW_ROOT)/build/mesh_stop_views
 export ADDITIONAL_LEFS = $(STOP_VIEWS)/mesh_stop.lef
 export ADDITIONAL_LIBS = $(STOP_VIEWS)/mesh_stop_slow.lib
 
-# Corners: synthesis at the slow one, repair at both
+# Corners: synthesis at the slow one, repair at both. The fast corner reads
+# the stop's hold view, whose clock-to-output arcs take each output's shortest
+# path, so that hold into the row's registers is repaired against the earliest
+# arrival from a stop.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STOP_VIEWS)/mesh_stop_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STOP_VIEWS)/mesh_stop_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STOP_VIEWS)/mesh_stop_fast_hold.lib
 
 # Threshold voltages. LVT comes first and gives the flops and clock buffers.
 # Port buffers are RVT by name, and SLVT is left to the few gates of the hub,

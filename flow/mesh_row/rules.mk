@@ -27,7 +27,8 @@ MESH_ROW_STOP_SPEF = $(wildcard $(MESH_ROW_STOP_FINAL)/6_final.spef)
 MESH_ROW_STOP_GDS = $(wildcard $(MESH_ROW_STOP_FINAL)/6_final.gds)
 
 MESH_ROW_RTL = rtl/mesh_stop.f rtl/mesh_row.f $(shell cat rtl/mesh_stop.f rtl/mesh_row.f 2>/dev/null)
-MESH_ROW_VIEWS = $(addprefix $(MESH_ROW_VIEWS_DIR)/,mesh_stop.lef mesh_stop_slow.lib mesh_stop_typical.lib mesh_stop_fast.lib)
+MESH_ROW_VIEWS = $(addprefix $(MESH_ROW_VIEWS_DIR)/,mesh_stop.lef mesh_stop_slow.lib mesh_stop_typical.lib mesh_stop_fast.lib \
+  mesh_stop_fast_hold.lib)
 
 # Stamp: hashes of the prerequisites and of the files given, and the stage's
 # own settings from this file (the second argument), so that editing any
