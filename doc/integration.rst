@@ -189,14 +189,17 @@ selected clock from the first rising edge after the pin changes.
        arrives while it is in reset
    * - rises
      - 19th
-     - ``local_in_ready`` high, with the first credit of each channel in the same cycle
+     - ``local_in_ready`` high
+   * - rises
+     - 19th to 22nd
+     - one credit per channel per cycle at every local pin, E - 1 = 4 for each channel (E = 5)
    * - rises
      - 20th
      - ``north_in_ready``, ``south_in_ready``, ``west_in_ready`` and ``east_in_ready`` high, through the
        boundary and row-end stages
    * - rises
      - 21st to 24th
-     - one credit per channel per cycle on every link, E - 1 = 4 for each channel (E = 5)
+     - one credit per channel per cycle at every north, south, west and east pin, E - 1 = 4 for each channel
 
 A neighbouring row sees our ``ready`` fall on its link and from then on sends nothing, ignores credits and
 reloads its counters to E - 1 entries in use. What it holds for our row stays in its banks, and it returns its
@@ -213,6 +216,10 @@ follows the link protocol of the interface specification in both directions. In 
 on its receiving side with one reserved for each channel, sends only while the credit rule allows, returns one
 credit per flit as the flit leaves its buffer and never makes one channel wait for the other. It drives
 ``ready`` low only in reset.
+
+A partner adds at most six register stages of its own each way. With seven at a north, south or row-end pin, a
+credit that the row returns just before it sees the partner's ``ready`` fall reaches the partner after the
+partner's 16-cycle reset. The partner counts it on top of its reload and can then overfill the row's bank.
 
 Every stop discards data flits until it has been configured, so the row is configured before any data is sent.
 For example, the agent at stop 0 configures the whole row with eight configuration packets with ``start_dir``

@@ -230,8 +230,9 @@ Starvation monitor
    The monitor keeps a wait count for each channel of the local bank. The count of channel v rises by one, up to
    255, in every cycle in which the local bank holds a head on channel v that does not leave, unless the throttle
    holds the local input in that cycle. It returns to 0 when that head leaves. ``starve_flag`` is a register that
-   is set at the end of a cycle when, for some channel, the count at the end of that cycle is at least the
-   threshold and at least 1. It therefore falls at the end of the cycle in which the last such head leaves.
+   is set at the end of a cycle when, for some channel, the count at the end of that cycle is at least the value
+   that ``threshold`` holds in that cycle and at least 1. It therefore falls at the end of the cycle in which the
+   last such head leaves.
 
 Throttle
    ``throttle`` is registered in the stop. While that register is high and ``starve_flag`` is low, the local input
@@ -307,19 +308,23 @@ Resets
 
 The row's ``rst_n`` pin passes through a two-flop synchronizer on both edges, so it must stay low for at least 3
 mesh clock cycles with the clock running. Its synchronized value holds the row's internal reset for at least
-16 cycles after the pin rises again, longer than the ``ready`` round trip of any link, so a credit returned
-just before a reset always reaches its sender while the sender still sees ``ready`` low, and is ignored. A registered copy of the internal reset goes to each stop and to
-the row's own logic, with equal latency.
+16 cycles after the pin rises again, longer than the ``ready`` round trip of any link whose partner keeps to
+the stage limit below, so a credit returned just before a reset always reaches its sender while the sender still
+sees ``ready`` low, and is ignored. A registered copy of the internal reset goes to each stop and to the row's own
+logic, with equal latency.
 
-While the row is in reset every ``ready`` output of the row is low, and no flit arriving at any port is taken.
-The end of a reset, seen at a port, is the first cycle in which that port's ``ready`` is high. At a local pin the
-first credit of each channel arrives in that same cycle. At a north, south, west or east pin it arrives one
-cycle later, because the stop sees its partner's ``ready`` through the boundary stage, one cycle after its own
-``ready`` register rises, and returns no credit while it sees that ``ready`` low. A partner that follows its
-counters sends its first flit as soon as they allow, and that flit is accepted. With E = 5 that is two cycles
-after its first credit, because both channels start at E - 1 entries in use. The partners of the row
-(neighbouring rows, row-end links and local agents) must follow the same rules, hold their own resets for at least 16 cycles, and never drop ``ready`` except in
-reset.
+While the row is in reset every ``ready`` output of the row is low. The stops and the boundary and row-end stages
+leave reset on the same edge, the one at which ``local_in_ready`` rises, and a flit is taken only when a stop or
+link stage samples it on that edge or a later one. A flit sent in the last cycle before ``ready`` rises at a local
+pin, or in the last two at another pin, is therefore taken, although the link protocol forbids sending it. The end
+of a reset, seen at a port, is the first cycle in which that port's ``ready`` is high. At a local pin the first
+credit of each channel arrives in that same cycle. At a north, south, west or east pin it arrives one cycle later,
+because the stop sees its partner's ``ready`` through the boundary stage, one cycle after its own ``ready``
+register rises, and returns no credit while it sees that ``ready`` low. A partner that follows its counters sends
+its first flit as soon as they allow, and that flit is accepted. With E = 5 that is two cycles after its first
+credit, because both channels start at E - 1 entries in use. The partners of the row (neighbouring rows, row-end
+links and local agents) must follow the same rules, hold their own resets for at least 16 cycles, add at most six
+register stages of their own to a link in each direction, and never drop ``ready`` except in reset.
 
 Row timing
 ----------

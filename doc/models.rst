@@ -8,11 +8,10 @@ with rumur (Debian package ``rumur``, version 2025.02.02) by ``make model``, whi
 and message kind that a rule does not expect is an ``error`` in the model, so a new case shows up as a failure
 rather than being absorbed.
 
-The link model found that the ``ready`` rule of the plan (Flits and links) and of the specification (Link
-protocol, Ready) fails twice: once on a cycle race between the last credit and the rise of ``ready``, and once on
-progress when one channel is blocked. The models now carry a corrected rule, given below, and the rule as
-written stays in as a named configuration. The specification and the plan still carry the old rule and must be
-changed to match before the ingress, egress and credit RTL is written.
+The link model found that the ``ready`` rule first written in the plan and the specification fails twice: once
+on a cycle race between the last credit and the rise of ``ready``, and once on progress when one channel is
+blocked. The models carry a corrected rule, given below, which the specification states under Link protocol, and
+the first rule stays in as a named configuration.
 
 Link model
 ----------
@@ -89,7 +88,7 @@ testbench's random ``ready`` stalls must be resets of the partner model.
 Decisions in the link model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan left these open, and the specification should state them.
+The plan left these open. The specification gives those that show at a port.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +105,8 @@ The plan left these open, and the specification should state them.
      - at the end of every cycle in which the partner's ``ready`` is received low, from the bank after that
        cycle's write and departures
    * - link stages under reset
-     - not reset; like every valid, credit and ``ready`` flop they load every cycle, so a reset reaches the far
-       side one stage later
+     - not reset in the model, where they load every cycle and a reset reaches the far side one stage later. The
+       row's boundary and row-end stages are cleared by the row's reset
    * - a flit arriving at a receiver in reset
      - dropped, not an error (it was sent before the sender saw ``ready`` fall)
    * - which free entry a flit takes
@@ -116,15 +115,15 @@ The plan left these open, and the specification should state them.
      - 3 cycles with one stage each way, which is the ``ready`` round trip; 16 in the RTL covers the longest
        link of the row
 
-Rule of the plan as written
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rule as first planned
+~~~~~~~~~~~~~~~~~~~~~
 
-``READY_RULE`` selects the rule. 0 is the corrected rule and the default. 1 is the rule of the plan and the
-specification: the receiver keeps ``ready`` low after it sees its partner's ``ready`` low while its bank holds a
-flit, until the bank is empty, and the sender reloads ``used[v]`` to 0 (E free). The partner's own ``ready`` then
-also falls when it sees this side's ``ready`` low while its own bank holds flits, which the model chooses freely
-each cycle because the reverse link is not modelled. 2 is rule 1 with the smallest timing fix for the first
-counterexample.
+``READY_RULE`` selects the rule. 0 is the corrected rule and the default. 1 is the rule first written in the plan
+and the specification: the receiver keeps ``ready`` low after it sees its partner's ``ready`` low while its bank
+holds a flit, until the bank is empty, and the sender reloads ``used[v]`` to 0 (E free). The partner's own
+``ready`` then also falls when it sees this side's ``ready`` low while its own bank holds flits, which the model
+chooses freely each cycle because the reverse link is not modelled. 2 is rule 1 with the smallest timing fix for
+the first counterexample.
 
 Counterexample 1 (rule 1, ``credit returned for no entry in use``). Both sides are out of reset. The sender's
 ``ready`` is low for one cycle, because it has just seen the receiver's ``ready`` low after the receiver's reset
@@ -343,6 +342,3 @@ sent without room.
      - Channel 0 from both inputs keeps leaving ``east_out``, shared by round-robin, at the rate that its credits
        allow (one flit per round trip when channel 1 holds every shared entry downstream), and
        ``west_in_credit[0]`` and ``local_in_credit[0]`` keep returning.
-
-The plan's testbench runs that expect the row to hold ``ready`` low until its bank is empty after a partner's
-reset change to the first two cases above.

@@ -80,7 +80,7 @@ carrying 144-bit flits on two virtual channels, and each channel returns a credi
        The local output is built the same way.
    * - starvation monitor
      - one wait count for each channel of the local bank. ``starve_flag`` is a register holding the OR of
-       "count at or over the threshold" over both channels.
+       "count at or over the threshold and at least 1" over both channels.
    * - throttle
      - registers ``throttle``. While it is high and the stop's own flag is low, local injection is allowed in the
        last R of every 16 cycles, the window starting when the register rises.
