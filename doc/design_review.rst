@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan of the mesh row was reviewed twice against the requirements, each time by working concrete cases through
-it, and parts of it again where layout showed a fault. Every finding below is a case that failed under the plan
-as it then stood. Each has been fixed in the plan or in the interface specification, and each row names the
-testbench run or flow report that shows the fix, or says that the design does not carry it yet. A later fix that
-replaces an earlier one is noted in the earlier row.
+it, and parts of it again where the RTL or its layout showed a fault. Every finding below is a case that failed
+under the plan as it then stood. Each has been fixed in the plan or in the interface specification, and each row
+names the testbench run or flow report that shows the fix, or says that the design does not carry it yet or that no
+run covers it yet. A later fix that replaces an earlier one is noted in the earlier row.
 
 First review of the plan
 ------------------------
@@ -210,7 +210,8 @@ led to was checked the same way, against the cases of the first review and the p
      - Allocation is worked out as if ``ready`` were high, and an output whose ``ready`` is low has its grant
        withdrawn, moving no pointer. ``ready`` and credits come from registers on the far side, so their inputs
        get 200 ps and the far side's register-to-pin 740 ps. The link rules are unchanged: the change only holds
-       a flit in its bank, not in its egress entry, while the partner is in reset.
+       a flit in its bank, not in its egress entry, while the partner is in reset. (Allocation now reads a
+       registered copy of ``ready``, see row 25.)
      - run stop-3 (placed setup -28 ps); bench runs ``reset_partner`` and ``reset_row``
 
 Local inputs after layout
@@ -290,3 +291,33 @@ Row 23 comes from the first build of the fix that rows 20 and 21 accepted, read 
        buffers to SLVT (``flow/mesh_row/local_ports.tcl``), which read +3.7 ps in flat timing of run row-11.
      - stop sign-off at the window: SIGNOFF PASS, header bits met (run stop-9); ``scripts/flat_timing.sh`` on every
        local input not yet run, since run row-12 stopped at the row's clock slew stage
+
+Allocation while a partner is in reset
+--------------------------------------
+
+The allocation of row 19 let one channel of an input wait for the other while a partner was in reset. The fix
+changes the stop's allocator and the interface specification's Allocation and Egress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - A head for an output whose ``ready`` was low was still chosen by its input, and its grant was withdrawn in
+       every cycle without moving a pointer. While stop 2's north partner was in reset, a channel-1 head in stop
+       2's west bank for north, whose egress entry was empty, held that input, and the channel-0 flits in the same
+       bank for east waited for the partner's whole reset, 16 cycles or more. This breaks the Link protocol's
+       Order rule, under which the two channels are independent.
+     - moderate
+     - Each output's received ``ready`` is copied into a register every cycle, and a head for that output is
+       chosen only when its egress entry is free and the register is high. The current ``ready`` still withdraws
+       the grant, and the register keeps ``ready`` off the long allocation path. One cycle is left at each end.
+       In the first cycle of a low ``ready`` a head for that output can still be chosen and hold its input, and
+       after ``ready`` rises a head for it can be chosen only from the next cycle.
+     - no run yet. No bench run offers an input's other channel while a head in the same bank waits for a
+       partner in reset, and neither protocol model holds ``ready`` in the allocator

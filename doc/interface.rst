@@ -167,7 +167,8 @@ Owed credits
 
 Order
    Flits of one channel leave a bank in the order in which they arrived. The two channels are independent: a
-   flit on one channel never waits for a flit on the other.
+   flit on one channel never waits for a flit on the other, apart from the single cycle in a stop given under
+   Egress.
 
 Register stages between two partners delay ``valid``, ``vc``, ``flit``, ``credit`` and ``ready`` alike, so they
 stay in order. A stop's outbound ``valid``, ``vc`` and ``flit`` come from its egress entries through a two-way
@@ -199,22 +200,33 @@ Leaving without a grant
    ``local_discards`` counts it. Every flit that leaves a bank returns its credit, discarded and consumed ones too.
 
 Allocation
-   In each cycle every input chooses, by round-robin between its two channels, one head that can leave: a head
-   that leaves without a grant, or one whose egress entry for its channel at its output is empty or leaves in this
-   cycle. Each output then grants, by round-robin, one of the inputs that chose it. A granted flit crosses the
-   crossbar and is written into the egress entry at the end of the cycle. A chosen head that leaves without a grant
-   always leaves. An input's round-robin pointer moves past the channel that left, and an output's pointer moves
-   past the input it granted. A head that is not chosen or not granted waits, and nothing else of its input moves
-   in that cycle. After reset an input prefers channel 0, and an output prefers the first other input in port
-   order (north, south, east, west, local).
+   In each cycle every input chooses, by round-robin between its two channels, one head that can leave: a head that
+   leaves without a grant, or one whose egress entry for its channel at its output is empty or leaves in this cycle
+   and whose output received ``ready`` high in the previous cycle (see Egress). Each output then grants, by
+   round-robin, one of the inputs that chose it. A granted flit crosses the crossbar and is written into the egress
+   entry at the end of the cycle. A chosen head that leaves without a grant always leaves. An input's round-robin
+   pointer moves past the channel that left, and an output's pointer moves past the input it granted. A head that
+   is not chosen or not granted waits, and nothing else of its input moves in that cycle. After reset an input
+   prefers channel 0, and an output prefers the first other input in port order (north, south, east, west, local).
 
 Egress
    Each output has one entry for each channel. An entry sends when the receiver has room on that channel and
    ``ready`` is high. When both entries can send, they take turns, starting after the channel that sent last,
-   and with channel 0 after reset. In a cycle in which the ``ready`` that an output receives is low, that output grants nothing, so a flit for a
-   partner in reset waits in its bank. The allocation is worked out as if ``ready`` were high and the output's
-   grant is then withdrawn, which keeps ``ready`` off the long allocation path. A withdrawn grant moves no
-   round-robin pointer.
+   and with channel 0 after reset.
+
+   An output grants nothing in a cycle in which the ``ready`` it receives is low, and a grant withdrawn this way
+   moves no round-robin pointer. The allocation itself reads a register that holds the ``ready`` received in the
+   previous cycle, which keeps ``ready`` off the long allocation path. While an output receives ``ready`` low, a
+   head for it therefore waits in its bank and, apart from the first such cycle, is not chosen, so its input's
+   other channel leaves as usual. In that first cycle the register still holds high and a head for the output can
+   still be chosen. If it is, its grant is withdrawn, nothing leaves its input in that cycle, and the input's other
+   channel waits for that one cycle. When ``ready`` rises again, a head for the output can be chosen from the cycle
+   after the first one in which ``ready`` is high. Heads that leave without a grant do not depend on ``ready``.
+
+   At the row's north, south, west and east pins a stop receives the pin's ``ready`` one cycle later, through the
+   boundary or row-end stage, so counted from the pin's ``ready`` each of these cycles comes one cycle later. For
+   example, with ``north_out_ready[3]`` low in cycles 10 to 29, a head at stop 3 for north can be chosen and
+   withdrawn in cycle 11, is not chosen in cycles 12 to 31, and can be chosen again from cycle 32.
 
 Configuration
    A consumed configuration packet writes ``coord_x``, ``coord_y``, ``threshold`` and ``ratio`` at the end of the
@@ -298,7 +310,9 @@ Meeting on one resource
      - flits that arrive while the row is in reset are dropped, the partner reloads to no free entry while
        ``ready`` is low, and the row returns its free entries as credits once out of reset
    * - an output whose received ``ready`` is low
-     - it grants nothing and sends nothing; its entries and the flits for it wait
+     - it grants nothing and sends nothing, and its entries and the flits for it wait. A head for it is not
+       chosen, so its input's other channel leaves as usual, except in the first such cycle, in which a head for
+       it can still be chosen and hold its input for that cycle (see Egress)
    * - a reset of a partner while the row holds its flits
      - the row keeps its flits, sets what it owes from its bank while the partner's ``ready`` is low, and then
        returns one credit per channel per cycle

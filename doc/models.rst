@@ -203,13 +203,15 @@ stall out.
 What the stop model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first version had two outputs (east and local) and the U-turn discard of a local flit routed to the local
-port. It had explored 9.7 million states in one of its four threads when it was stopped at five minutes, with the
-queue still growing, so it was cut to one output. This leaves out the discard, output contention between two
-outputs and the route field's effect (with one output every route is east). The switch ``OUTPUTS`` still builds
-the two-output model. Also left out are the configuration packets and the write that reroutes the banks, the
-starvation monitor and the throttle (they only hold the local input, which the free upstream choice covers), and
-resets, which the link model covers.
+The first version had two outputs (east and local) and the U-turn discard of a local flit routed to the local port.
+It had explored 9.7 million states in one of its four threads when it was stopped at five minutes, with the queue
+still growing, so it was cut to one output. This leaves out the discard, output contention between two outputs and
+the route field's effect (with one output every route is east). The switch ``OUTPUTS`` still builds the two-output
+model. Also left out are the configuration packets and the write that reroutes the banks, the starvation monitor
+and the throttle (they only hold the local input, which the free upstream choice covers), resets, which the link
+model covers, and a low ``ready`` at the output. The allocator's registered copy of ``ready``, which keeps a head
+for an output whose ``ready`` was low in the previous cycle from being chosen, is therefore checked by neither
+model.
 
 Decisions in the stop model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

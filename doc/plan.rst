@@ -683,8 +683,9 @@ Credits and ready
    next stop's or a boundary stage's. We give the far side 142 ps from its clock edge to the pin (an output budget
    of 740 ps on ``east_in_*`` and ``west_in_*`` credits and ``ready``), and the receiving input 200 ps, which add
    to 940 ps, over the 938 ps that an abutted path needs. The ``ready`` to ``P_out_valid`` path then fits:
-   200 + 470 ps of budgets leave 212 ps for a gate and two wires. Allocation never reads ``ready`` (see the
-   interface specification, Egress), so no long path starts at these pins.
+   200 + 470 ps of budgets leave 212 ps for a gate and two wires. Allocation reads ``ready`` only through a
+   register, apart from the last gate of each grant (see the interface specification, Egress), so no long path
+   starts at these pins.
 
 Local
    The row's local pins have 320 ps outside the row. The port buffer and the wire across the south channel add
