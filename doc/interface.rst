@@ -167,7 +167,8 @@ Owed credits
 
 Order
    Flits of one channel leave a bank in the order in which they arrived. The two channels are independent: a
-   flit on one channel never waits for a flit on the other.
+   flit on one channel never waits for a flit on the other, apart from the single cycle in a stop given under
+   Egress.
 
 Register stages between two partners delay ``valid``, ``vc``, ``flit``, ``credit`` and ``ready`` alike, so they
 stay in order. A stop's outbound ``valid``, ``vc`` and ``flit`` come from its egress entries through a two-way
@@ -199,22 +200,33 @@ Leaving without a grant
    ``local_discards`` counts it. Every flit that leaves a bank returns its credit, discarded and consumed ones too.
 
 Allocation
-   In each cycle every input chooses, by round-robin between its two channels, one head that can leave: a head
-   that leaves without a grant, or one whose egress entry for its channel at its output is empty or leaves in this
-   cycle. Each output then grants, by round-robin, one of the inputs that chose it. A granted flit crosses the
-   crossbar and is written into the egress entry at the end of the cycle. A chosen head that leaves without a grant
-   always leaves. An input's round-robin pointer moves past the channel that left, and an output's pointer moves
-   past the input it granted. A head that is not chosen or not granted waits, and nothing else of its input moves
-   in that cycle. After reset an input prefers channel 0, and an output prefers the first other input in port
-   order (north, south, east, west, local).
+   In each cycle every input chooses, by round-robin between its two channels, one head that can leave: a head that
+   leaves without a grant, or one whose egress entry for its channel at its output is empty or leaves in this cycle
+   and whose output received ``ready`` high in the previous cycle (see Egress). Each output then grants, by
+   round-robin, one of the inputs that chose it. A granted flit crosses the crossbar and is written into the egress
+   entry at the end of the cycle. A chosen head that leaves without a grant always leaves. An input's round-robin
+   pointer moves past the channel that left, and an output's pointer moves past the input it granted. A head that
+   is not chosen or not granted waits, and nothing else of its input moves in that cycle. After reset an input
+   prefers channel 0, and an output prefers the first other input in port order (north, south, east, west, local).
 
 Egress
    Each output has one entry for each channel. An entry sends when the receiver has room on that channel and
    ``ready`` is high. When both entries can send, they take turns, starting after the channel that sent last,
-   and with channel 0 after reset. In a cycle in which the ``ready`` that an output receives is low, that output grants nothing, so a flit for a
-   partner in reset waits in its bank. The allocation is worked out as if ``ready`` were high and the output's
-   grant is then withdrawn, which keeps ``ready`` off the long allocation path. A withdrawn grant moves no
-   round-robin pointer.
+   and with channel 0 after reset.
+
+   An output grants nothing in a cycle in which the ``ready`` it receives is low, and a grant withdrawn this way
+   moves no round-robin pointer. The allocation itself reads a register that holds the ``ready`` received in the
+   previous cycle, which keeps ``ready`` off the long allocation path. While an output receives ``ready`` low, a
+   head for it therefore waits in its bank and, apart from the first such cycle, is not chosen, so its input's
+   other channel leaves as usual. In that first cycle the register still holds high and a head for the output can
+   still be chosen. If it is, its grant is withdrawn, nothing leaves its input in that cycle, and the input's other
+   channel waits for that one cycle. When ``ready`` rises again, a head for the output can be chosen from the cycle
+   after the first one in which ``ready`` is high. Heads that leave without a grant do not depend on ``ready``.
+
+   At the row's north, south, west and east pins a stop receives the pin's ``ready`` one cycle later, through the
+   boundary or row-end stage, so counted from the pin's ``ready`` each of these cycles comes one cycle later. For
+   example, with ``north_out_ready[3]`` low in cycles 10 to 29, a head at stop 3 for north can be chosen and
+   withdrawn in cycle 11, is not chosen in cycles 12 to 31, and can be chosen again from cycle 32.
 
 Configuration
    A consumed configuration packet writes ``coord_x``, ``coord_y``, ``threshold`` and ``ratio`` at the end of the
@@ -230,8 +242,9 @@ Starvation monitor
    The monitor keeps a wait count for each channel of the local bank. The count of channel v rises by one, up to
    255, in every cycle in which the local bank holds a head on channel v that does not leave, unless the throttle
    holds the local input in that cycle. It returns to 0 when that head leaves. ``starve_flag`` is a register that
-   is set at the end of a cycle when, for some channel, the count at the end of that cycle is at least the
-   threshold and at least 1. It therefore falls at the end of the cycle in which the last such head leaves.
+   is set at the end of a cycle when, for some channel, the count at the end of that cycle is at least the value
+   that ``threshold`` holds in that cycle and at least 1. It therefore falls at the end of the cycle in which the
+   last such head leaves.
 
 Throttle
    ``throttle`` is registered in the stop. While that register is high and ``starve_flag`` is low, the local input
@@ -297,7 +310,9 @@ Meeting on one resource
      - flits that arrive while the row is in reset are dropped, the partner reloads to no free entry while
        ``ready`` is low, and the row returns its free entries as credits once out of reset
    * - an output whose received ``ready`` is low
-     - it grants nothing and sends nothing; its entries and the flits for it wait
+     - it grants nothing and sends nothing, and its entries and the flits for it wait. A head for it is not
+       chosen, so its input's other channel leaves as usual, except in the first such cycle, in which a head for
+       it can still be chosen and hold its input for that cycle (see Egress)
    * - a reset of a partner while the row holds its flits
      - the row keeps its flits, sets what it owes from its bank while the partner's ``ready`` is low, and then
        returns one credit per channel per cycle
@@ -307,19 +322,23 @@ Resets
 
 The row's ``rst_n`` pin passes through a two-flop synchronizer on both edges, so it must stay low for at least 3
 mesh clock cycles with the clock running. Its synchronized value holds the row's internal reset for at least
-16 cycles after the pin rises again, longer than the ``ready`` round trip of any link, so a credit returned
-just before a reset always reaches its sender while the sender still sees ``ready`` low, and is ignored. A registered copy of the internal reset goes to each stop and to
-the row's own logic, with equal latency.
+16 cycles after the pin rises again, longer than the ``ready`` round trip of any link whose partner keeps to
+the stage limit below, so a credit returned just before a reset always reaches its sender while the sender still
+sees ``ready`` low, and is ignored. A registered copy of the internal reset goes to each stop and to the row's own
+logic, with equal latency.
 
-While the row is in reset every ``ready`` output of the row is low, and no flit arriving at any port is taken.
-The end of a reset, seen at a port, is the first cycle in which that port's ``ready`` is high. At a local pin the
-first credit of each channel arrives in that same cycle. At a north, south, west or east pin it arrives one
-cycle later, because the stop sees its partner's ``ready`` through the boundary stage, one cycle after its own
-``ready`` register rises, and returns no credit while it sees that ``ready`` low. A partner that follows its
-counters sends its first flit as soon as they allow, and that flit is accepted. With E = 5 that is two cycles
-after its first credit, because both channels start at E - 1 entries in use. The partners of the row
-(neighbouring rows, row-end links and local agents) must follow the same rules, hold their own resets for at least 16 cycles, and never drop ``ready`` except in
-reset.
+While the row is in reset every ``ready`` output of the row is low. The stops and the boundary and row-end stages
+leave reset on the same edge, the one at which ``local_in_ready`` rises, and a flit is taken only when a stop or
+link stage samples it on that edge or a later one. A flit sent in the last cycle before ``ready`` rises at a local
+pin, or in the last two at another pin, is therefore taken, although the link protocol forbids sending it. The end
+of a reset, seen at a port, is the first cycle in which that port's ``ready`` is high. At a local pin the first
+credit of each channel arrives in that same cycle. At a north, south, west or east pin it arrives one cycle later,
+because the stop sees its partner's ``ready`` through the boundary stage, one cycle after its own ``ready``
+register rises, and returns no credit while it sees that ``ready`` low. A partner that follows its counters sends
+its first flit as soon as they allow, and that flit is accepted. With E = 5 that is two cycles after its first
+credit, because both channels start at E - 1 entries in use. The partners of the row (neighbouring rows, row-end
+links and local agents) must follow the same rules, hold their own resets for at least 16 cycles, add at most six
+register stages of their own to a link in each direction, and never drop ``ready`` except in reset.
 
 Row timing
 ----------
