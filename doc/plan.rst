@@ -977,8 +977,7 @@ leave out, is given in the protocol models document, and each counterexample bec
 RTL freeze
 ----------
 
-The RTL is frozen as it stood at commit 7672890, its last change, which both levels of runs stop-6 and row-6 were
-built from. Both levels have then been routed, streamed to GDS and run through sign-off in both modes, with every
-miss listed with its figure, and none of those misses calls for a change in the RTL: what is left lies in
-budgets, the power grid, routing and tests. A later RTL change needs a reason from a report, a review or a
-failing test, and it says which.
+The RTL is frozen at commit 464a99f, which run signoff-6 lays out at both levels. Release 1.0 was built from
+commit 7672890; the later commit mends two faults in the stop, a flit taken in part in the last reset cycle of an
+ingress bank and the allocation for an output whose ``ready`` is low (design review, row 25). A later RTL change
+needs a reason from a report, a review or a failing test, and it says which.
