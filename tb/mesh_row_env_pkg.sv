@@ -34,6 +34,12 @@ package mesh_row_env_pkg;
     bit          out_ready[PINS];
     bit          idle_noise;
 
+    // A flit driven at a pin against a low ready, outside every partner's protocol
+    int          stray_at[PINS];
+    bit          stray_vc[PINS];
+    flit_t       stray_flit[PINS];
+    bit          stray[PINS];
+
     // Generators of traffic
     int  gen_mode[PINS];
     int  gen_target[PINS][2][$];
@@ -75,7 +81,14 @@ package mesh_row_env_pkg;
     function void prepare_drive();
       for (int p = 0; p < PINS; p++) begin
         in_valid[p] = partner[p].pin_valid && (partner[p].stages == 1 || row_ready[p]);
-        if (in_valid[p]) begin
+        stray[p] = cycle == stray_at[p];
+        if (stray[p]) begin
+          if (row_ready[p]) fail($sformatf("%s in: ready is already high for the stray flit", pin_name(p)));
+          if (in_valid[p]) fail($sformatf("%s in: the partner sends beside the stray flit", pin_name(p)));
+          in_valid[p] = 1'b1;
+          in_vc[p] = stray_vc[p];
+          in_flit[p] = stray_flit[p];
+        end else if (in_valid[p]) begin
           in_vc[p] = partner[p].pin_item.vc;
           in_flit[p] = partner[p].pin_item.flit;
         end else if (idle_noise) begin
@@ -91,8 +104,8 @@ package mesh_row_env_pkg;
     function void step_cycle();
       for (int k = 0; k < PINS; k++) begin
         int p = pin_order[k];
-        partner[p].step(cycle, in_valid[p], out_credit[p], out_ready[p], row_valid[p], row_vc[p], row_flit[p],
-                        row_credit[p], row_ready[p]);
+        partner[p].step(cycle, in_valid[p] && !stray[p], out_credit[p], out_ready[p], row_valid[p], row_vc[p],
+                        row_flit[p], row_credit[p], row_ready[p]);
       end
       monitor();
       refill();
@@ -1310,6 +1323,55 @@ package mesh_row_env_pkg;
       reset_orders();
       reset_full_partners(1'b0);
       reset_full_partners(1'b1);
+      stray_in_reset(1'b0);
+      stray_in_reset(1'b1);
+    endtask
+
+    // A flit driven against a low ready in cycle 17 after rst_n rises, sampled on the 18th edge, the last at
+    // which the stops' registers take reset values (local_in_ready rises on the 19th). The row is configured
+    // and idle before the reset. The flit goes first to local port 0 alone, then to every pin at once. None of
+    // it may stay: each port returns exactly E - 1 credits per channel, no discard is counted, and flits sent
+    // by the credits afterwards all arrive.
+    task stray_in_reset(bit every_pin);
+      int stray_cycle;
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      reset_row(3);
+      for (int p = 0; p < PINS; p++) partner[p].flush_queues();
+      stray_cycle = reset_rise + RESET_STRETCH_CYCLES + 1;
+      for (int p = 0; p < PINS; p++)
+        if (every_pin || p == local_pin(0)) begin
+          stray_at[p] = stray_cycle;
+          stray_vc[p] = p[0];
+          stray_flit[p] = new_data(p, 5, ROW_Y);
+        end
+      wait_purged();
+      wait_ready();
+      wait_cycles(2 * INGRESS_ENTRIES);
+      for (int p = 0; p < PINS; p++) stray_at[p] = -1;
+      if (ready_up[local_pin(0)] != stray_cycle + 2)
+        fail($sformatf("local_in_ready rose in cycle %0d after rst_n, expected 19",
+                       ready_up[local_pin(0)] - reset_rise));
+
+      // Credits and discards at the pins
+      for (int p = 0; p < PINS; p++)
+        for (int v = 0; v < 2; v++) begin
+          int count = credits_between(p, v, ready_up[p], cycle);
+          if (count != INGRESS_ENTRIES - 1)
+            fail($sformatf("%s in: %0d channel %0d credits after a flit in the last cycle of reset, expected %0d",
+                           pin_name(p), count, v, INGRESS_ENTRIES - 1));
+        end
+      for (int n = 0; n < STOPS; n++)
+        if (discards_pin[n] != 0)
+          fail($sformatf("local_discards[%0d] is %0d after a flit in the last cycle of reset, expected 0", n,
+                         discards_pin[n]));
+
+      // Traffic on both channels of every local port
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      for (int n = 0; n < STOPS; n++)
+        for (int v = 0; v < 2; v++)
+          for (int k = 0; k < 2 * INGRESS_ENTRIES; k++)
+            send(local_pin(n), v[0], new_data(local_pin(n), (n + 1) % STOPS, ROW_Y));
+      settle(500);
     endtask
 
     // The row's reset while every north, south and local partner holds a full bank that it does not
@@ -2276,6 +2338,10 @@ package mesh_row_env_pkg;
         in_valid[p] = 1'b0;
         in_vc[p] = 1'b0;
         in_flit[p] = '0;
+        stray_at[p] = -1;
+        stray_vc[p] = 1'b0;
+        stray_flit[p] = '0;
+        stray[p] = 1'b0;
         out_credit[p] = 2'b00;
         out_ready[p] = 1'b0;
       end
