@@ -1635,7 +1635,66 @@ package mesh_row_env_pkg;
       settle(300);
     endtask
 
+    // A head at an input waits for an output whose partner is in reset, and the input's other channel must
+    // pass as it does when that partner's ready is high. Every input first sends a flit on the other channel,
+    // so that its round-robin prefers the held one. Cycle 0 is the first in which the partner's ready is low.
+    typedef struct {
+      int sink;
+      int source;
+      bit held;
+      int held_x;
+      int held_y;
+      int free_x;
+      int free_y;
+    } pass_case_t;
+
+    function pass_case_t pass_case(int sink, int source, bit held, int held_x, int held_y, int free_x, int free_y);
+      pass_case_t item;
+      item.sink = sink;
+      item.source = source;
+      item.held = held;
+      item.held_x = held_x;
+      item.held_y = held_y;
+      item.free_x = free_x;
+      item.free_y = free_y;
+      return item;
+    endfunction
+
+    task pass_beside_reset(pass_case_t passing[$], int length);
+      int start;
+      int due[$];
+      int exit_pin[$];
+      foreach (passing[k])
+        send(passing[k].source, !passing[k].held,
+             new_data(passing[k].source, passing[k].free_x, passing[k].free_y));
+      settle(200);
+
+      start = cycle + 1;
+      foreach (passing[k]) begin
+        int source = passing[k].source;
+        flit_t flit = new_data(source, passing[k].free_x, passing[k].free_y);
+        outcome_t outcome = board.model.predict(source, flit, 1'b0);
+        partner[passing[k].sink].start_reset(length);
+        send(source, passing[k].held, new_data(source, passing[k].held_x, passing[k].held_y), start + 8);
+        send(source, !passing[k].held, flit, start + 9, 1'b1);
+        due.push_back(start + 9 + outcome.latency);
+        exit_pin.push_back(outcome.exit_pin);
+      end
+      wait_until(start + 40);
+      foreach (passing[k]) begin
+        bit arrived = 1'b0;
+        foreach (partner[exit_pin[k]].arrival_log[j])
+          if (partner[exit_pin[k]].arrival_log[j] == due[k]) arrived = 1'b1;
+        if (!arrived)
+          fail($sformatf("channel %0d flit from %s not at %s in cycle %0d, beside a head for %s in its partner's reset",
+                         !passing[k].held, pin_name(passing[k].source), pin_name(exit_pin[k]), due[k],
+                         pin_name(passing[k].sink)));
+      end
+      settle(length + 300);
+    endtask
+
     task test_reset_partner();
+      pass_case_t passing[$];
       configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
 
       // One flit through the west bank, then the west partner resets 1 to 4 cycles later
@@ -1679,6 +1738,20 @@ package mesh_row_env_pkg;
       partner_reset_case(PIN_WEST, local_pin(0), 0, ROW_Y, -1, 0, 0);
       partner_reset_case(PIN_EAST, local_pin(7), 7, ROW_Y, -1, 0, 0);
       partner_reset_case(local_pin(6), local_pin(7), 7, ROW_Y, local_pin(7), 6, ROW_Y);
+
+      // Heads for a partner in reset at local, west, south, north and east inputs, then at the row ends
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      passing.push_back(pass_case(north_pin(2), local_pin(2), 1'b0, 2, 0, 3, ROW_Y));
+      passing.push_back(pass_case(north_pin(1), local_pin(0), 1'b0, 1, 1, 1, ROW_Y));
+      passing.push_back(pass_case(local_pin(4), south_pin(4), 1'b0, 4, ROW_Y, 4, 1));
+      passing.push_back(pass_case(south_pin(5), north_pin(5), 1'b1, 5, 6, 5, ROW_Y));
+      passing.push_back(pass_case(south_pin(6), local_pin(7), 1'b1, 6, 5, 6, ROW_Y));
+      pass_beside_reset(passing, 100);
+      configure_row(END_X, RESET_THRESHOLD, RESET_RATIO);
+      passing.delete();
+      passing.push_back(pass_case(PIN_WEST, local_pin(0), 1'b0, 0, ROW_Y, 1, ROW_Y + 1));
+      passing.push_back(pass_case(PIN_EAST, north_pin(7), 1'b1, 7, ROW_Y, 6, ROW_Y));
+      pass_beside_reset(passing, 100);
     endtask
 
     // ---------------------------------------------------------------- config
