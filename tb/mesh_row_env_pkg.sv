@@ -34,6 +34,12 @@ package mesh_row_env_pkg;
     bit          out_ready[PINS];
     bit          idle_noise;
 
+    // A flit driven at a pin against a low ready, outside every partner's protocol
+    int          stray_at[PINS];
+    bit          stray_vc[PINS];
+    flit_t       stray_flit[PINS];
+    bit          stray[PINS];
+
     // Generators of traffic
     int  gen_mode[PINS];
     int  gen_target[PINS][2][$];
@@ -75,7 +81,14 @@ package mesh_row_env_pkg;
     function void prepare_drive();
       for (int p = 0; p < PINS; p++) begin
         in_valid[p] = partner[p].pin_valid && (partner[p].stages == 1 || row_ready[p]);
-        if (in_valid[p]) begin
+        stray[p] = cycle == stray_at[p];
+        if (stray[p]) begin
+          if (row_ready[p]) fail($sformatf("%s in: ready is already high for the stray flit", pin_name(p)));
+          if (in_valid[p]) fail($sformatf("%s in: the partner sends beside the stray flit", pin_name(p)));
+          in_valid[p] = 1'b1;
+          in_vc[p] = stray_vc[p];
+          in_flit[p] = stray_flit[p];
+        end else if (in_valid[p]) begin
           in_vc[p] = partner[p].pin_item.vc;
           in_flit[p] = partner[p].pin_item.flit;
         end else if (idle_noise) begin
@@ -91,8 +104,8 @@ package mesh_row_env_pkg;
     function void step_cycle();
       for (int k = 0; k < PINS; k++) begin
         int p = pin_order[k];
-        partner[p].step(cycle, in_valid[p], out_credit[p], out_ready[p], row_valid[p], row_vc[p], row_flit[p],
-                        row_credit[p], row_ready[p]);
+        partner[p].step(cycle, in_valid[p] && !stray[p], out_credit[p], out_ready[p], row_valid[p], row_vc[p],
+                        row_flit[p], row_credit[p], row_ready[p]);
       end
       monitor();
       refill();
@@ -1310,6 +1323,55 @@ package mesh_row_env_pkg;
       reset_orders();
       reset_full_partners(1'b0);
       reset_full_partners(1'b1);
+      stray_in_reset(1'b0);
+      stray_in_reset(1'b1);
+    endtask
+
+    // A flit driven against a low ready in cycle 17 after rst_n rises, sampled on the 18th edge, the last at
+    // which the stops' registers take reset values (local_in_ready rises on the 19th). The row is configured
+    // and idle before the reset. The flit goes first to local port 0 alone, then to every pin at once. None of
+    // it may stay: each port returns exactly E - 1 credits per channel, no discard is counted, and flits sent
+    // by the credits afterwards all arrive.
+    task stray_in_reset(bit every_pin);
+      int stray_cycle;
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      reset_row(3);
+      for (int p = 0; p < PINS; p++) partner[p].flush_queues();
+      stray_cycle = reset_rise + RESET_STRETCH_CYCLES + 1;
+      for (int p = 0; p < PINS; p++)
+        if (every_pin || p == local_pin(0)) begin
+          stray_at[p] = stray_cycle;
+          stray_vc[p] = p[0];
+          stray_flit[p] = new_data(p, 5, ROW_Y);
+        end
+      wait_purged();
+      wait_ready();
+      wait_cycles(2 * INGRESS_ENTRIES);
+      for (int p = 0; p < PINS; p++) stray_at[p] = -1;
+      if (ready_up[local_pin(0)] != stray_cycle + 2)
+        fail($sformatf("local_in_ready rose in cycle %0d after rst_n, expected 19",
+                       ready_up[local_pin(0)] - reset_rise));
+
+      // Credits and discards at the pins
+      for (int p = 0; p < PINS; p++)
+        for (int v = 0; v < 2; v++) begin
+          int count = credits_between(p, v, ready_up[p], cycle);
+          if (count != INGRESS_ENTRIES - 1)
+            fail($sformatf("%s in: %0d channel %0d credits after a flit in the last cycle of reset, expected %0d",
+                           pin_name(p), count, v, INGRESS_ENTRIES - 1));
+        end
+      for (int n = 0; n < STOPS; n++)
+        if (discards_pin[n] != 0)
+          fail($sformatf("local_discards[%0d] is %0d after a flit in the last cycle of reset, expected 0", n,
+                         discards_pin[n]));
+
+      // Traffic on both channels of every local port
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      for (int n = 0; n < STOPS; n++)
+        for (int v = 0; v < 2; v++)
+          for (int k = 0; k < 2 * INGRESS_ENTRIES; k++)
+            send(local_pin(n), v[0], new_data(local_pin(n), (n + 1) % STOPS, ROW_Y));
+      settle(500);
     endtask
 
     // The row's reset while every north, south and local partner holds a full bank that it does not
@@ -1573,7 +1635,66 @@ package mesh_row_env_pkg;
       settle(300);
     endtask
 
+    // A head at an input waits for an output whose partner is in reset, and the input's other channel must
+    // pass as it does when that partner's ready is high. Every input first sends a flit on the other channel,
+    // so that its round-robin prefers the held one. Cycle 0 is the first in which the partner's ready is low.
+    typedef struct {
+      int sink;
+      int source;
+      bit held;
+      int held_x;
+      int held_y;
+      int free_x;
+      int free_y;
+    } pass_case_t;
+
+    function pass_case_t pass_case(int sink, int source, bit held, int held_x, int held_y, int free_x, int free_y);
+      pass_case_t item;
+      item.sink = sink;
+      item.source = source;
+      item.held = held;
+      item.held_x = held_x;
+      item.held_y = held_y;
+      item.free_x = free_x;
+      item.free_y = free_y;
+      return item;
+    endfunction
+
+    task pass_beside_reset(pass_case_t passing[$], int length);
+      int start;
+      int due[$];
+      int exit_pin[$];
+      foreach (passing[k])
+        send(passing[k].source, !passing[k].held,
+             new_data(passing[k].source, passing[k].free_x, passing[k].free_y));
+      settle(200);
+
+      start = cycle + 1;
+      foreach (passing[k]) begin
+        int source = passing[k].source;
+        flit_t flit = new_data(source, passing[k].free_x, passing[k].free_y);
+        outcome_t outcome = board.model.predict(source, flit, 1'b0);
+        partner[passing[k].sink].start_reset(length);
+        send(source, passing[k].held, new_data(source, passing[k].held_x, passing[k].held_y), start + 8);
+        send(source, !passing[k].held, flit, start + 9, 1'b1);
+        due.push_back(start + 9 + outcome.latency);
+        exit_pin.push_back(outcome.exit_pin);
+      end
+      wait_until(start + 40);
+      foreach (passing[k]) begin
+        bit arrived = 1'b0;
+        foreach (partner[exit_pin[k]].arrival_log[j])
+          if (partner[exit_pin[k]].arrival_log[j] == due[k]) arrived = 1'b1;
+        if (!arrived)
+          fail($sformatf("channel %0d flit from %s not at %s in cycle %0d, beside a head for %s in its partner's reset",
+                         !passing[k].held, pin_name(passing[k].source), pin_name(exit_pin[k]), due[k],
+                         pin_name(passing[k].sink)));
+      end
+      settle(length + 300);
+    endtask
+
     task test_reset_partner();
+      pass_case_t passing[$];
       configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
 
       // One flit through the west bank, then the west partner resets 1 to 4 cycles later
@@ -1617,6 +1738,20 @@ package mesh_row_env_pkg;
       partner_reset_case(PIN_WEST, local_pin(0), 0, ROW_Y, -1, 0, 0);
       partner_reset_case(PIN_EAST, local_pin(7), 7, ROW_Y, -1, 0, 0);
       partner_reset_case(local_pin(6), local_pin(7), 7, ROW_Y, local_pin(7), 6, ROW_Y);
+
+      // Heads for a partner in reset at local, west, south, north and east inputs, then at the row ends
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      passing.push_back(pass_case(north_pin(2), local_pin(2), 1'b0, 2, 0, 3, ROW_Y));
+      passing.push_back(pass_case(north_pin(1), local_pin(0), 1'b0, 1, 1, 1, ROW_Y));
+      passing.push_back(pass_case(local_pin(4), south_pin(4), 1'b0, 4, ROW_Y, 4, 1));
+      passing.push_back(pass_case(south_pin(5), north_pin(5), 1'b1, 5, 6, 5, ROW_Y));
+      passing.push_back(pass_case(south_pin(6), local_pin(7), 1'b1, 6, 5, 6, ROW_Y));
+      pass_beside_reset(passing, 100);
+      configure_row(END_X, RESET_THRESHOLD, RESET_RATIO);
+      passing.delete();
+      passing.push_back(pass_case(PIN_WEST, local_pin(0), 1'b0, 0, ROW_Y, 1, ROW_Y + 1));
+      passing.push_back(pass_case(PIN_EAST, north_pin(7), 1'b1, 7, ROW_Y, 6, ROW_Y));
+      pass_beside_reset(passing, 100);
     endtask
 
     // ---------------------------------------------------------------- config
@@ -2276,6 +2411,10 @@ package mesh_row_env_pkg;
         in_valid[p] = 1'b0;
         in_vc[p] = 1'b0;
         in_flit[p] = '0;
+        stray_at[p] = -1;
+        stray_vc[p] = 1'b0;
+        stray_flit[p] = '0;
+        stray[p] = 1'b0;
         out_credit[p] = 2'b00;
         out_ready[p] = 1'b0;
       end
