@@ -4,8 +4,8 @@ Design review
 The plan of the mesh row was reviewed twice against the requirements, each time by working concrete cases through
 it, and parts of it again where the RTL or its layout showed a fault. Every finding below is a case that failed
 under the plan as it then stood. Each has been fixed in the plan or in the interface specification, and each row
-names the testbench run or flow report that shows the fix, or says that the design does not carry it yet or that no
-run covers it yet. A later fix that replaces an earlier one is noted in the earlier row.
+names the testbench run or flow report that shows the fix, or says that the design does not carry it yet. A later
+fix that replaces an earlier one is noted in the earlier row.
 
 First review of the plan
 ------------------------
@@ -319,5 +319,5 @@ changes the stop's allocator and the interface specification's Allocation and Eg
        the grant, and the register keeps ``ready`` off the long allocation path. One cycle is left at each end.
        In the first cycle of a low ``ready`` a head for that output can still be chosen and hold its input, and
        after ``ready`` rises a head for it can be chosen only from the next cycle.
-     - no run yet. No bench run offers an input's other channel while a head in the same bank waits for a
-       partner in reset, and neither protocol model holds ``ready`` in the allocator
+     - bench run ``reset_partner`` (seven input and output pairs, each with the other channel's flit due at its
+       uncontended latency while a head in the same bank waits for a partner in reset)
