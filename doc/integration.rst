@@ -76,8 +76,13 @@ skew to the row included. Sign-off drives every input with a ``BUFx2_ASAP7_75t_R
      - east, M4
      - 200
      - 3,000
-   * - ``scan_en``, ``scan_mode``
-     - 2
+   * - ``scan_en``
+     - 1
+     - middle of the north edge, M5
+     - held at 0
+     - static, see Clocks and modes
+   * - ``scan_mode``
+     - 1
      - middle of the north edge, M5
      - held at 0
      - held at 1
@@ -127,14 +132,17 @@ Uncertainty is 27 ps for setup and 8 ps for hold on both clocks, with 5% on-chip
 constraints hold the unselected clock at 0, so the chip must hold it low as well.
 
 ``scan_mode`` selects the clock of every register in the row. It drives a plain clock multiplexer at the clock
-entry (the kit has no clock multiplexer cell), whose output is the root of the row's own H-tree to the eight
-stop clock pins and to the taps of the row's own registers. Because the multiplexer is a plain select,
-``scan_mode`` is static. It may change only while both clocks are stopped, since a change with a clock running
-can pass a short pulse to every register. ``scan_en`` switches the scan flops to shift and opens every clock
-gate through its test enable. Sign-off holds it constant in each mode, so its own switching is not signed off.
-Place and route gave its paths one scan period (10 ns), so the chip must settle it a full scan period before the
-``scan_clk`` edge that uses it. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a mode of its own
-in sign-off.
+entry (the kit has no clock multiplexer cell), whose output is the root of the row's own H-tree to the eight stop
+clock pins and to the taps of the row's own registers. Because the multiplexer is a plain select, ``scan_mode`` is
+static. It may change only while both clocks are stopped, since a change with a clock running can pass a short
+pulse to every register. ``scan_en`` switches the scan flops to shift and opens every clock gate through its test
+enable. It is held at 0 in ``func`` and left free in ``shift``, so that the scan clock reaches every register of
+the row and its stops through the clock gates, and ``shift`` times every scan flop on its scan input and on its
+functional input. The constraints take ``scan_en`` as static while ``scan_clk`` runs. Its paths inside the row are
+only bounded to one scan period (10 ns), and their hold check is dropped. The chip's test controller must
+therefore change ``scan_en`` only while ``scan_clk`` is stopped, at least 10 ns after its last rising edge and at
+least 10 ns before its next one. Capture, with ``scan_mode`` high and ``scan_en`` low, is not a mode of its own,
+but its paths at the 10 ns scan period are the functional paths that ``shift`` times.
 
 The row's tree is part of its timing model. The chip balances its tree to the ``mesh_clk`` pin with the
 model's insertion delay. In run row-7 the eight stop pins were clocked within 4.5 ps of each other at SS (tree
@@ -324,7 +332,8 @@ the mean arrival.
 
 At the chip the Liberty models stand for the row, but they leave some things out:
 
-- ``shift`` has no model. Scan shift is timed on the netlist with its parasitics and the shift constraints.
+- ``shift`` has no model. Time it on the netlists with their parasitics and ``mesh_row_shift.sdc``, in which
+  every register has ``scan_clk`` and the paths of ``scan_en`` are bounded (see Clocks and modes).
 - Inside the model each stop is its own timing view, written without derates. The row's 5% then applies to a
   stop's delay arcs as a whole and not to its setup and hold checks, and no variation is applied between a
   stop's own tree and its data paths. Flat timing applies it there, and then takes back the part that launch
@@ -363,6 +372,10 @@ since the views carry no variation inside a stop.
    * - ``shift`` setup, SS
      - +837.7 ps
      - +837.7 ps
+
+The ``shift`` figures were read with ``scan_en`` held at 1. Sign-off and flat timing both clocked the registers
+behind the clock gates all the same, but neither has been run with the constraints described under Clocks and
+modes.
 
 The hold miss is the views' single clock-to-output arc (above): the row's flow repaired hold on the stop's
 longest clock-to-output paths, so its hold cells stop short on the shortest ones. On the row of run row-11

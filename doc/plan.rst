@@ -747,6 +747,13 @@ Scan ports
    938 ps that an abutted path needs. In ``shift`` the 10 ns period leaves ample room, and we set 3,000 ps each
    way. The other ports keep their ``func`` budgets in ``shift``, so that their hold is checked there too.
 
+Scan enable
+   ``scan_en`` is held at 0 in ``func``. In ``shift`` it is not held at 1, because OpenSTA passes no clock edge
+   through an ICG whose test enable is held at 1 and would leave every register behind a clock gate unclocked.
+   It changes only while the scan clock is stopped, a full scan period clear of its rising edges, so it gets no
+   budget against ``scan_clk`` and no hold check. Its wires are bounded instead: one scan period (10 ns) from
+   the row's pin and 9 ns from the stop's, which leaves the row 1 ns to carry it to the farthest stop.
+
 The row's own ports have the specification's external delays, input and output alike, with a minimum of 0 ps.
 They are 500 ps on the north and south links, 320 ps on the local ports and 410 ps at the row ends.
 
@@ -954,7 +961,8 @@ leave out, is given in the protocol models document, and each counterexample bec
      - what it holds
    * - scan shift (``scripts/scan_shift.sh``)
      - a simulation that shifts random and walking patterns through every chain of each level's final netlist,
-       with every chain's length and parity traced from the netlist against the stitch report
+       with every chain's length and parity traced from the netlist against the stitch report, and with
+       ``scan_en`` changing only while the clock is stopped, a full period clear of its rising edges
    * - four-state reset (``make xcheck``)
      - a short Icarus simulation in which no control output is unknown after reset
    * - flat timing (``scripts/flat_timing.sh``)

@@ -195,31 +195,6 @@ if {!$references} {
 uplevel #0 $text
 puts "constraints read ([elapsed] s)"
 
-# OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
-# so in shift every register behind a clock gate would go untimed. The enable
-# is held at the scan flops instead, and the gates' test enable checks are
-# dropped, since scan_en does not switch while the scan clock runs.
-if {[sta::pin_sim_logic_value [[sta::top_instance] find_pin scan_en]] eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  set gates {}
-  foreach instance [get_cells -hierarchical *] {
-    if {![$instance is_leaf] || [$instance liberty_cell] eq "NULL"} continue
-    set cell [[$instance liberty_cell] name]
-    if {[string match ICG* $cell]} {
-      lappend gates $instance
-    } elseif {[string match SDF* $cell]} {
-      lappend scan_enables [get_pins [get_full_name $instance]/SE]
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  set_disable_timing -from CLK -to SE $gates
-  foreach gate $gates {
-    set dropped([get_full_name $gate]/SE) 1
-  }
-  puts "scan enable held at [llength $scan_enables] scan flops, test enable checks dropped at [llength $gates] clock gates"
-}
-
 # Annotation. A driver with no load, such as a clock tree's dummy load, has no
 # net to annotate.
 sta::redirect_string_begin
@@ -305,7 +280,6 @@ foreach pin [sta::endpoints] {
     continue
   }
   set name [get_full_name $pin]
-  if {[info exists dropped($name)]} continue
   incr endpoint_count
   set setup [expr {![info exists worst_path(max,$name)]}]
   set hold [expr {![info exists worst_path(min,$name)]}]

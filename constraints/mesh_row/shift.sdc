@@ -12,11 +12,6 @@ set_case_analysis 1 [get_ports scan_mode]
 # The mesh clock is stopped during scan test
 set_case_analysis 0 [get_ports mesh_clk]
 
-# Shifting, with every clock gate held open by its test enable. OpenSTA then
-# passes no edge through the gates, so the flit registers behind them are
-# timed only by sign-off in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -35,6 +30,17 @@ set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is left free, because OpenSTA passes no clock edge through an ICG
+# whose test enable is held at 1. The scan clock then reaches every register
+# behind the gates, and each scan flop is timed on both of its inputs.
+# scan_en changes only while the scan clock is stopped, a full period clear of
+# its edges, so its wires to the row's flops and gates and to the stops' pins
+# are only bounded (one period) and its hold check is dropped.
+set_input_delay -clock scan_clk 0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] 10000
+set_false_path -hold -from [get_ports scan_en]
 
 # Link ports keep their functional budgets against the scan clock, so that
 # every input keeps a hold check in this mode too

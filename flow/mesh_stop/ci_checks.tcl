@@ -26,21 +26,18 @@ if {$unmatched || $warnings} {
   incr misses
 }
 
-# Unconstrained endpoints and the other setup faults. In shift mode the clock
-# gates have SE held at 1, which OpenSTA passes no clock edge through, so the
-# registers behind them have no clock in this check (sign-off times them);
-# that mode is checked for names only.
-if {$mode ne "shift"} {
-  utl::redirectStringBegin
-  check_setup -verbose
-  set text [utl::redirectStringEnd]
-  puts $text
-  set faults [regexp -all -line {^\[?(Warning|WARNING|Error|ERROR)} $text]
-  puts "$mode/constrained: $faults check_setup findings"
-  if {$faults} {
-    puts "FAIL $mode/constrained: check_setup is not clean"
-    incr misses
-  }
+# Unconstrained endpoints and the other setup faults, in every mode. In shift
+# scan_en is left free, so the scan clock reaches every register through the
+# clock gates and the flit registers behind them are held to this check too.
+utl::redirectStringBegin
+check_setup -verbose
+set text [utl::redirectStringEnd]
+puts $text
+set faults [regexp -all -line {^\[?(Warning|WARNING|Error|ERROR)} $text]
+puts "$mode/constrained: $faults check_setup findings"
+if {$faults} {
+  puts "FAIL $mode/constrained: check_setup is not clean"
+  incr misses
 }
 
 # Supplies, in the flow's mode only: every supply pin on its net, and each

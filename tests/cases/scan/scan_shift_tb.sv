@@ -85,6 +85,33 @@ module scan_shift_tb;
     end
   endtask
 
+  // Scan enable protocol
+  // The shift constraints bound scan_en to one period and drop its hold
+  // check, so it may change only while the clock is stopped, a full period
+  // clear of the rising edges on both sides.
+  realtime last_edge;
+  realtime last_enable_change;
+  bit edge_seen = 1'b0;
+  bit enable_changed = 1'b0;
+
+  always @(posedge clk) begin
+    if (enable_changed && $realtime - last_enable_change < PERIOD) begin
+      $display("FAIL scan_en changed %0.1f ns before a rising clock edge", $realtime - last_enable_change);
+      failed = 1'b1;
+    end
+    last_edge = $realtime;
+    edge_seen = 1'b1;
+  end
+
+  always @(scan_en) begin
+    if (edge_seen && $realtime - last_edge < PERIOD) begin
+      $display("FAIL scan_en changed %0.1f ns after a rising clock edge", $realtime - last_edge);
+      failed = 1'b1;
+    end
+    last_enable_change = $realtime;
+    enable_changed = 1'b1;
+  end
+
   // Each chain gets its own random stream, so a bit that crosses into
   // another chain is caught
   function automatic bit next_random(int chain);

@@ -50,6 +50,12 @@ What is open (each stands in `signoff/pending` with its figure):
   routing ECO and what follows it (52 min to the row's GDS, 1 h 31 min to the row's sign-off). A clean call
   takes about 7.5 hours on this machine.
 
+Not run yet: sign-off of `shift` at either level with the current constraints, which leave `scan_en` free so that
+OpenSTA passes the scan clock through the clock gates. Run signoff-5 read `shift` with `scan_en` held at 1.
+Sign-off clocks the registers behind the gates even then, but a plain OpenSTA session with those files, such as
+the chip's timing with the hand-off's `mesh_row_shift.sdc`, left them unclocked (5,198 of a stop's 5,808 registers
+and 5,220 of the row's own 5,387).
+
 Known weaknesses, besides the open items in `signoff/pending`: the stop's ECO (`flow/eco/route_eco.tcl`,
 `flow/eco/vt_swap_eco.tcl`) also sources its SDC before it reads the extracted parasitics, so its port budgets
 count from a register chosen without them; the stop signs off with +9.49 and +4.51 ps, but the size of that
