@@ -288,6 +288,16 @@ routing; runs that did not reach them read "not run".
      - 0 (row's ECO router: 589, 388, 376, 0)
      - 74,882.9 (die, row)
      - ``signoff-5.rst``
+   * - shift-constraints, ``shift`` with ``scan_en`` free, on the stop through its tree and the synthesized row
+     - both
+     - stop: clock tree; row: synthesis
+     - +1,837.96 (stop, ``shift``, tree, placement parasitics)
+     - 0
+     - -38.26 (stop, ``shift`` and ``func`` alike, before global routing's repair)
+     - not run
+     - not run
+     - 6,508.5 (die, stop)
+     - ``shift-constraints.rst``
    * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
      - ``mesh_stop``
      - ECO detailed route, one session, routed clean (three sessions in signoff-2)
