@@ -121,6 +121,12 @@ name = "shift"
 sdc = ["constraints/mesh_row/shift.sdc"]
 
 [[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "scan_en changes only while the scan clock is stopped, a full scan period clear of its rising edges, so shift bounds its paths and drops its hold check; the scan shift bench asserts it and the integration notes require it of the chip's test controller"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "the row's reset pin is asynchronous and passes through a two-flop synchronizer on both edges"

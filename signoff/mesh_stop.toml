@@ -198,6 +198,12 @@ name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "scan_en changes only while the scan clock is stopped, a full scan period clear of its rising edges, so shift bounds its paths and drops its hold check; the scan shift bench asserts it and the integration notes require it of the chip's test controller"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
