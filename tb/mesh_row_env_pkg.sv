@@ -1693,6 +1693,100 @@ package mesh_row_env_pkg;
       settle(length + 300);
     endtask
 
+    // Two inputs of a stop stream channel 0 into one output, whose round-robin then grants them in turn, and
+    // the output's partner resets in mid-stream. In the first cycle in which the stop sees the partner's ready
+    // low, a head for the output can still be chosen if the output would have sent in that cycle, and its grant
+    // is withdrawn. That grant must not move the output's pointer, so the flit after the one already waiting in
+    // the egress entry comes from the other input, and the two inputs alternate at the pin across the reset.
+    // The partners reset one cycle apart, stop by stop at the north, south and local outputs and round by round
+    // at the row ends, so that this cycle meets every phase of the link's credit loop.
+    task turns_across_reset(int output_ports[$], int offset);
+      int sink[$];
+      int first[$];
+      int second[$];
+      int low[$];
+      int from;
+      int to;
+      foreach (output_ports[j])
+        for (int n = 0; n < STOPS; n++)
+          case (output_ports[j])
+            PORT_NORTH: begin
+              sink.push_back(north_pin(n));
+              first.push_back(south_pin(n));
+              second.push_back(local_pin(n));
+              generate_to(south_pin(n), 1, n, ROW_Y - 1, 1'b0);
+              generate_to(local_pin(n), 1, n, ROW_Y - 1, 1'b0);
+            end
+            PORT_SOUTH: begin
+              sink.push_back(south_pin(n));
+              first.push_back(north_pin(n));
+              second.push_back(local_pin(n));
+              generate_to(north_pin(n), 1, n, ROW_Y + 1, 1'b0);
+              generate_to(local_pin(n), 1, n, ROW_Y + 1, 1'b0);
+            end
+            PORT_LOCAL: begin
+              sink.push_back(local_pin(n));
+              first.push_back(north_pin(n));
+              second.push_back(south_pin(n));
+              generate_to(north_pin(n), 1, n, ROW_Y, 1'b0);
+              generate_to(south_pin(n), 1, n, ROW_Y, 1'b0);
+            end
+            PORT_EAST:
+              if (n == STOPS - 1) begin
+                sink.push_back(PIN_EAST);
+                first.push_back(north_pin(n));
+                second.push_back(local_pin(n));
+                generate_to(north_pin(n), 1, n, ROW_Y, 1'b0);
+                generate_to(local_pin(n), 1, n, ROW_Y, 1'b0);
+              end
+            default:
+              if (n == 0) begin
+                sink.push_back(PIN_WEST);
+                first.push_back(south_pin(n));
+                second.push_back(local_pin(n));
+                generate_to(south_pin(n), 1, n, ROW_Y, 1'b0);
+                generate_to(local_pin(n), 1, n, ROW_Y, 1'b0);
+              end
+          endcase
+      wait_cycles(40);
+      from = cycle;
+
+      foreach (sink[k]) begin
+        wait_until(from + 30 + offset + k);
+        partner[sink[k]].start_reset(20);
+        low.push_back(cycle + 1);
+      end
+      wait_until(from + 30 + offset + sink.size() + 80);
+      to = cycle;
+      stop_generators();
+
+      // Sources at each output pin, before and after the reset
+      foreach (sink[k]) begin
+        int last = -1;
+        int earlier = 0;
+        int later = 0;
+        bit repeated = 1'b0;
+        foreach (partner[sink[k]].arrival_log[j]) begin
+          int at = partner[sink[k]].arrival_log[j];
+          int source = partner[sink[k]].arrival_source_log[j];
+          if (at < from || at >= to) continue;
+          if (source == last && !repeated) begin
+            fail($sformatf("%s out: two flits in a row from %s (cycle %0d), expected %s, partner's ready low from %0d",
+                           pin_name(sink[k]), pin_name(source), at, pin_name(source == first[k] ? second[k] : first[k]),
+                           low[k]));
+            repeated = 1'b1;
+          end
+          last = source;
+          if (at < low[k]) earlier++;
+          else later++;
+        end
+        if (earlier < 4 || later < 4)
+          fail($sformatf("%s out: %0d flits before and %0d after its partner's reset from cycle %0d, expected 4 each",
+                         pin_name(sink[k]), earlier, later, low[k]));
+      end
+      settle(1000);
+    endtask
+
     task test_reset_partner();
       pass_case_t passing[$];
       configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
@@ -1752,6 +1846,14 @@ package mesh_row_env_pkg;
       passing.push_back(pass_case(PIN_WEST, local_pin(0), 1'b0, 0, ROW_Y, 1, ROW_Y + 1));
       passing.push_back(pass_case(PIN_EAST, north_pin(7), 1'b1, 7, ROW_Y, 6, ROW_Y));
       pass_beside_reset(passing, 100);
+
+      // Output turns across a partner's reset: the row ends over five rounds, then every north, south and
+      // local output
+      for (int offset = 0; offset < 5; offset++) turns_across_reset('{PORT_EAST, PORT_WEST}, offset);
+      configure_row(NATURAL_X, RESET_THRESHOLD, RESET_RATIO);
+      turns_across_reset('{PORT_NORTH}, 0);
+      turns_across_reset('{PORT_SOUTH}, 0);
+      turns_across_reset('{PORT_LOCAL}, 0);
     endtask
 
     // ---------------------------------------------------------------- config
