@@ -905,9 +905,11 @@ the synthesized and final netlists.
 
 Sign-off's mutants left survivors that the runs above now catch: a stored successor in the bank's first entry
 (``config``, a lead flit ahead of the pair), the egress share count after a reset with the partners' banks full
-(``reset_row``, both channel mixes), the channel turn after a stall at an abutted output (``blocked_channel``)
-and stored routes after a coordinate change (``config``). On the draw of the current bench, 29 of 30 row mutants
-and 28 of 30 stop mutants are caught. Three survivors change nothing that the ports show:
+(``reset_row``, both channel mixes), the channel turn after a stall at an abutted output (``blocked_channel``),
+stored routes after a coordinate change (``config``) and an output's round-robin pointer moved by a grant that a
+reset of the output's partner withdraws (``reset_partner``, two inputs taking turns at one output across that
+reset). On the draw of the current bench, 29 of 30 row mutants and 28 of 30 stop mutants are caught, and 19 of 20
+control mutants at each level. Three survivors change nothing that the ports show:
 
 - a configuration packet that arrives with a hop count of 0 stored with 7 (``rtl/ingress_bank.sv``). A consumed
   packet is never routed or read again past payload bits 19:0, so the stored count is never seen. All runs pass
