@@ -900,12 +900,17 @@ registers, discards and discard counts.
      - the wait count of each channel, the flag, and that every local flit is delivered
    * - ``reset_row``
      - row reset in mid-traffic while the partners keep running, a ``rst_n`` pulse of 3 cycles, sending in the
-       first cycle that the protocol allows after ``ready`` rises
-     - no credit lost, no bank overfilled, nothing taken in reset, the first flit accepted
+       first cycle that the protocol allows after ``ready`` rises, and a flit driven against a low ``ready`` in
+       the stops' last reset cycle, at one local pin and then at every pin
+     - no credit lost, no bank overfilled, nothing taken in reset (E - 1 credits a channel and no discard after
+       the stray flit), the first flit accepted
    * - ``reset_partner``
-     - each partner model reset alone in mid-traffic, sending in its first cycle after reset
+     - each partner model reset alone in mid-traffic, sending in its first cycle after reset; a head for an
+       output in reset beside a flit on the other channel (seven input and output pairs); two inputs taking
+       turns at one output across its partner's reset (every output)
      - the row keeps its flits, returns its free entries as credits one per channel per cycle, and the
-       partner streams again without overfilling any bank
+       partner streams again without overfilling any bank; the other channel's flit leaves at its uncontended
+       latency; the turns go on as if the withdrawn grant had not been made
 
 The runs together stay under 40 seconds. Each ends with ``BENCH PASS``, and sign-off runs every one on RTL and on
 the synthesized and final netlists.
