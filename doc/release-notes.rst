@@ -130,3 +130,24 @@ The DRC deck ran on 36 of the stop's 85 windows and on 156 of the row's 780, as 
 other windows were not checked. The kit has no LVS deck: sign-off traced the metal and vias to the cells' pins
 and extracted no device, and the stops were traced to their pins only in the row's LVS. The scan shift
 simulation shifts through every chain but applies no test pattern, so stuck-at coverage was not measured.
+
+Faults found after release 1.0
+------------------------------
+
+Three faults were found in release 1.0 after it was handed over. The RTL and constraints are mended on the main
+line (commits 464a99f and 7893f92), and both levels are being laid out again from them (run signoff-6); until
+that run signs off, the views of release 1.0 stand, with these faults:
+
+* A flit driven at a local pin against a low ``ready`` in the stops' last reset cycle (the 17th cycle after
+  ``rst_n`` rises, sampled at the 18th edge) is taken in part: the local bank returns two credits too many on
+  that channel, counts discards that were never sent, and loses later flits of that channel until the next
+  reset. A sender that keeps the link protocol never sends that flit.
+* While the partner of an output is in reset, a head for that output holds its input's other channel, for as
+  long as the partner's reset lasts (16 cycles or more). No flit is lost, and the other channel moves again
+  when the partner's ``ready`` rises. The interface specification states the rule of the mended allocator
+  under Egress.
+* ``mesh_row_shift.sdc`` holds ``scan_en`` at 1. OpenSTA then passes no clock edge through the kit's clock
+  gates, so a plain OpenSTA session with that file leaves every register behind a clock gate unclocked in
+  ``shift``. Time ``shift`` with the row's shift constraints of commit 7893f92, which leave ``scan_en`` free,
+  bound its paths to one scan period and drop its hold check. The chip's test controller must then change
+  ``scan_en`` only while ``scan_clk`` is stopped (see *Integrating the mesh row*, Clocks and modes).

@@ -154,6 +154,11 @@ if { !$retry } {
   foreach name $targets {
     set bterm [$block findBTerm $name]
     lassign [pin_stretch $bterm] nets holds
+    # Repair after the tree can take out a port buffer, and then every buffer
+    # on the stretch is a hold buffer: the first one stays as the port buffer
+    if { [llength $holds] == [llength $nets] } {
+      set holds [lrange $holds 1 end]
+    }
     set first [[lindex [signal_loads [$bterm getNet]] 0] getInst]
     set by_pin [$first getLocation]
     foreach inst $holds {
