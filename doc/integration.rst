@@ -11,7 +11,10 @@ structure in *Plan of the mesh row*.
 **Release 1.0. Both levels read SIGNOFF PASS.** The GDS and views come from run signoff-5 (commit ed3cb62):
 the row reads SIGNOFF PASS with 31 groups passed, also with ``--release``, and the stop, whose databases are
 those of run signoff-4 (commit 8b5e433), with 28. Two of our own checks, flat timing (hold at FF, stop to
-row) and the clock report, still fail; they are listed under Open items.
+row) and the clock report, still fail; they are listed under Open items. Three faults of release 1.0, in the
+stop's reset and allocation and in ``mesh_row_shift.sdc``, are given in the release notes. They are mended on
+the main line, which is being laid out again (run signoff-6) and has not been handed over; the figures here are
+release 1.0's unless a line names run signoff-6.
 
 Placement
 ---------

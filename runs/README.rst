@@ -298,6 +298,18 @@ routing; runs that did not reach them read "not run".
      - not run
      - 6,508.5 (die, stop)
      - ``shift-constraints.rst``
+   * - signoff-6, ``make signoff`` in a new clone of 464a99f (mended RTL), restarted at d7dffad after the stop's
+       first sign-off
+     - both
+     - stop: GDS, SIGNOFF PASS, 27 passed (``--record``), scan shift and clock report pass; first stop: FAIL on
+       ``port_buffers`` (``local_out_credit[0]``); row: in its tree step when recorded
+     - +2.06 (stop, sign-off, extracted)
+     - 0
+     - +4.97 (FF, stop)
+     - 0 (stop)
+     - 0 (stop's routers: 30 iterations, ECO 1,092 to 0, local round 470 to 0)
+     - 6,508.5 (die, stop)
+     - ``signoff-6.rst``
    * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
      - ``mesh_stop``
      - ECO detailed route, one session, routed clean (three sessions in signoff-2)

@@ -1,0 +1,132 @@
+Run signoff-6: both levels laid out again from the mended RTL
+==============================================================
+
+Two faults of the stop's RTL and a weakness of the shift constraints were mended after release 1.0 (commits
+464a99f and 7893f92; the faults are described in the release notes). Both change a laid-out design, so
+``make signoff`` was started at 02:07 in a new clone of commit 464a99f, with ``build/`` a link to an empty folder
+outside the checkout (this machine had no earlier build). Later commits were pulled into the clone while it ran,
+each before the stage that reads it: the row's hold view (a00655e) before the stop's views, the shift
+constraints and their ``[[crossing]]`` entries (f529c3f) before the stop's sign-off, and the local round's fix
+below (d7dffad).
+
+Stop
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - synthesis to global route, 8 threads
+     - 02:35 (28 min)
+     - after the tree's repair: setup -1.11 ps, hold +9.85 ps
+   * - detailed route, 14 threads
+     - 04:00 (1 h 23 min), 13.9 GB peak
+     - markers 12,857, 2,640, 2,131, 217 ... 3, 1, 0 after 30 iterations
+   * - timing ECO and its routing, one session
+     - 04:44 (44 min)
+     - before: setup -51.93 ps, hold +5.58 ps; 356 cells swapped (setup +2.52 ps), 3 buffers, 16 nets routed
+       again; markers 1,092, 605, 542, 10, 3, 3, 0
+   * - local round, first attempt
+     - 05:29
+     - local window before the round: setup -35.3 ps on ``local_in_valid``, -15.3 ps on
+       ``local_out_credit[0]``; after: setup +10.08 ps, hold +9.37 ps on the ECO's own timing; markers 553,
+       263, 248, 9, 1, 1, 0
+
+The first stop read SIGNOFF FAIL (26 passed): setup +2.05 ps at SS, hold +5.38 ps at FF, and every group
+passed but two::
+
+    FAIL  electrical   12 of 13 items passed, 157 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: local_out_credit[0]
+    FAIL  record       16 of 20 items passed, 0 s
+
+``record`` compares the figures with ``runs/signoff.csv``, which still held release 1.0's stop, and the new
+shift constraints changed its endpoint and exception counts. The port buffer is a fault of the flow. The
+global route stage's repair had taken out ``input304``, the port buffer of ``local_out_credit[0]``, so the
+stretch from that pin held three hold buffers and nothing else. The local round takes the hold buffers off
+such a stretch and moves the port buffer to the pin, and here it took all three off and left the pin's net on
+six gates. Commit d7dffad keeps the first hold buffer of a stretch that holds no other buffer, as the port
+buffer. The call was stopped at 05:56, while the row's flow was placing, and started again at d7dffad; the
+stamps ran again only the local round and the stages after it.
+
+.. list-table:: After the restart
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - local round, one session
+     - 06:35 (local extraction from 05:57)
+     - ``local_out_credit[0]``: 2 of its 3 hold buffers taken off, the first kept as the port buffer;
+       ``local_in_valid`` setup -35.3 to +15.6 ps, ``local_out_credit[0]`` -15.3 to +55.5 ps; the ECO's own
+       timing setup +10.08 ps, hold +9.37 ps; markers 470, 260, 248, 9, 1, 1, 0 (30 min 47 s, 14.6 GB peak)
+   * - fill, final report and GDS
+     - 06:40
+     - stop build in this call 2,600 s
+   * - stop sign-off, ``--record`` (run by hand from 06:43, beside the row's flow)
+     - 07:07 (1,427 s)
+     - SIGNOFF PASS, 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults and record
+       (19 figures written to ``runs/signoff.csv``)
+
+The plain sign-off that ``make signoff`` starts was stopped after three minutes, because its ``record`` group
+could only fail on the shift constraints' new counts, and the ``--record`` run that writes them took its place
+(its own ``--out``). Figures of that run::
+
+    mesh_stop: setup_slack_ns=0.002057 hold_slack_ns=0.004969 power_mw=8.9846 placed_cells=26175
+    ir_drop_pct=0.531 timed_endpoints=30745 exceptions=3 excepted_endpoints=11730 max_delays_ns=9
+
+Shift now times the registers behind the clock gates. The worst hold path of ``shift`` at FF in that run ends
+at a flit register of an ingress bank entry, clocked through its gate (the stop's clock tree shortened)::
+
+    Startpoint: west_in_flit[137] (input port clocked by clk)
+    Endpoint: ingress[3].bank.entry[0].flit[137]$_DFF_P_
+    ...
+         1    1.5868    0.0122    0.0152    0.1112 ^ ingress[3].bank.entry[0].flit_gate.gate/GCLK (ICGx1_ASAP7_75t_R)
+        16   31.8949    0.0240    0.0209    0.1321 ^ clkbuf_0_ingress[3].bank.entry[0].flit_clk/Y (BUFx12_ASAP7_75t_L)
+        10    9.4951    0.0112    0.0305    0.1626 ^ clkbuf_4_15_0_ingress[3].bank.entry[0].flit_clk/Y (BUFx12_ASAP7_75t_L)
+                        0.0116    0.0010    0.1636 ^ ingress[3].bank.entry[0].flit[137]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    ...
+                                            0.0050   slack (MET)
+
+.. list-table:: Stop sign-off, worst slack (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``func``
+     - +0.0021
+     - +0.0274
+     - +0.0575
+     - +0.0050
+   * - ``shift``
+     - +8.5622
+     - +0.0274
+     - +8.6929
+     - +0.0050
+
+Against release 1.0's stop (run signoff-4): setup +9.49 to +2.05 ps, hold +4.51 to +5.0 ps. The worst setup
+paths are register-to-pin: ``ingress[3].bank.in_ready`` to ``west_in_ready`` (+2.1 ps, against 740 ps
+outside), the scan chains' lockup latches to ``scan_out`` (+3.5 ps and up) and ``west_in_credit[1]`` (+5.2 ps).
+The timing ECO's third round of VT swaps found nothing more to swap at +2.52 ps on its own timing, short of its
+10 ps margin; these paths were not looked at further. The stop's own checks, run by hand on this build: scan shift ``SCAN SHIFT PASS`` (295 s; the shift bench
+with its new ``scan_en`` assertion) and clock report ``CLOCK REPORT PASS`` (87 s, on the ``--record`` run's
+parasitics).
+
+Row
+---
+
+The row's flow started again at 06:40 from the new stop's views. The fast view's session wrote the hold view:
+762 output arcs moved to their shortest paths, ``east_out_flit[140]`` from 328.75 to 183.70 ps at no load (the
+first build's stop). Synthesis and the floorplan were those of the first attempt (their inputs had not
+changed), placement ended at 06:57, and the row was in its tree step when this record was written.
+
+Not run in this record
+----------------------
+
+The row's sign-off, its own checks (floorplan, scan shift, clock report, flat timing, the IR of every stop
+instance, ``make handoff``) and ``--release`` at either level: the row had not reached its GDS when the working
+session had to land. The call keeps running and its remaining steps are not part of this record.

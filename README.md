@@ -16,9 +16,34 @@ clock tree green and other logic grey; the M9 bump straps are purple and the M7 
 stages sit in the channels right over and under each stop's pins, and the local port buffers along the east half
 of the south channel. `runs/mesh_stop.png` is the routed stop of the same run.
 
-**Version 1.0 (tag `v1.0`). Both levels read SIGNOFF PASS; two of our own checks of the row fail and stand
-open.** The RTL is frozen. The hand-off views come from run signoff-5 (commit ed3cb62), whose results this
-README and the integration notes give; `doc/release-notes.rst` has the release notes.
+**Version 1.0 (tag `v1.0`) is the released row: both levels read SIGNOFF PASS, and two of our own checks of
+the row fail and stand open. The main line mends two faults of its RTL and its shift constraints, and is not
+signed off yet.** The hand-off views come from run signoff-5 (commit ed3cb62), whose results this README and
+the integration notes give unless a line names run signoff-6; `doc/release-notes.rst` has the release notes and
+the faults of release 1.0.
+
+Since release 1.0 (run signoff-6, `runs/signoff-6.rst`):
+
+- The stop's RTL is mended at commit 464a99f. An ingress bank no longer takes part of a flit that arrives in
+  its last reset cycle, and an input no longer chooses a head whose output's `ready` was low in the previous
+  cycle, so its other channel leaves while a partner is in reset (one cycle of waiting is left, stated in the
+  interface specification under Egress). The bench runs `reset_row` and `reset_partner` have cases that fail on
+  release 1.0's RTL and pass on the mended one, and one more in `reset_partner` that catches the mutant of the
+  output pointer that the change had let survive.
+- The shift constraints leave `scan_en` free (commit 7893f92), so that OpenSTA passes the scan clock through the
+  clock gates and `shift` times every register; the chip's test controller must then change `scan_en` only
+  while `scan_clk` is stopped. With `scan_en` held at 1, as in release 1.0, a plain OpenSTA session left every
+  register behind a clock gate unclocked in `shift` (5,198 of a stop's 5,808 registers, `runs/shift-constraints.rst`).
+- The row's flow repairs hold at FF against a stop view whose clock-to-output arcs take each output's shortest
+  path (commit a00655e), the cause of release 1.0's flat hold miss.
+- The stop of run signoff-6, built from the mended RTL and the current constraints, reads SIGNOFF PASS with 27
+  groups passed (commit d7dffad, `--record`): setup +2.06 ps at SS, hold +4.97 ps at FF, and in `shift` every
+  register behind a clock gate timed (hold +5.0 ps, setup +8.56 ns at the 10 ns scan period). Its scan shift
+  and clock report pass. Commit d7dffad keeps a port buffer on a local input whose stretch from the pin holds
+  only hold buffers, which the first stop of the run had lost (sign-off's `port_buffers` on
+  `local_out_credit[0]`).
+- The row of run signoff-6 was still in its flow when this README was written, so every row figure below is
+  release 1.0's.
 
 What stands:
 
@@ -39,7 +64,8 @@ What is open (each stands in `signoff/pending` with its figure):
   row-end stage, in `func` and `shift`), where sign-off on the stop's views reads +10.04 ps at worst. The stop's
   timing views carry one clock-to-output arc an output, from its longest path (301 ps at FF on
   `east_out_flit[140]`, whose shortest path takes about 171 ps), so the row's flow and sign-off read those hold paths
-  too kindly. Not yet repaired. Flat setup passes (+5.2 ps at SS), the header bits' miss of run row-11 included.
+  too kindly. The row's flow now repairs against a hold view of the stop (commit a00655e), which no routed row
+  has been judged with yet. Flat setup passes (+5.2 ps at SS), the header bits' miss of run row-11 included.
   The row's own Liberty views (`make handoff`) are written the same way: chip integration should time hold
   into the row's outputs flat, or from the row's netlist and SPEF (see the integration notes).
 - The clock report finds 25 stop-to-row pairs over the plan's 56 ps setup clock difference at SS (to 86.3 ps)
@@ -48,13 +74,12 @@ What is open (each stands in `signoff/pending` with its figure):
   8b5e433) was that call: it reached the row's GDS in 6 h 49 min and the row's sign-off missed setup by
   1.36 ps. Run signoff-5 is `make signoff` in that build at commit ed3cb62, which ran again only the row's
   routing ECO and what follows it (52 min to the row's GDS, 1 h 31 min to the row's sign-off). A clean call
-  takes about 7.5 hours on this machine.
+  takes about 7.5 hours on this machine. Run signoff-6 is such a call on the mended RTL.
 
-Not run yet: sign-off of `shift` at either level with the current constraints, which leave `scan_en` free so that
-OpenSTA passes the scan clock through the clock gates. Run signoff-5 read `shift` with `scan_en` held at 1.
-Sign-off clocks the registers behind the gates even then, but a plain OpenSTA session with those files, such as
-the chip's timing with the hand-off's `mesh_row_shift.sdc`, left them unclocked (5,198 of a stop's 5,808 registers
-and 5,220 of the row's own 5,387).
+The row's sign-off of `shift` with the current constraints has not been run yet. Release 1.0's row was signed
+off with `scan_en` held at 1, which sign-off's own reading clocks through the gates, but which leaves the
+registers behind them unclocked in a plain OpenSTA session (5,220 of the row's 5,387 registers on its
+synthesized netlist).
 
 Known weaknesses, besides the open items in `signoff/pending`: the stop's ECO (`flow/eco/route_eco.tcl`,
 `flow/eco/vt_swap_eco.tcl`) also sources its SDC before it reads the extracted parasitics, so its port budgets
@@ -70,7 +95,10 @@ the farthest 53.6 um away. The clock slew stage's search step extracts the row w
 that share a name with an instance, so the timer drops the parasitic elements on their nodes (1,000 STA-1652
 warnings); on the routed row of run signoff-3 the worst pin read 30.6 ps with and without the renaming, but the
 step as committed does not rename. The row ECO's hold repair (`repair_timing -hold`) reports no buffers in its
-table while its slack moves, so the number of buffers it added is read from the cell count alone.
+table while its slack moves, so the number of buffers it added is read from the cell count alone. In the
+ingress bank, `rst_n` gates the entries' write enables as well as the channel push, and no test can see the
+first: without it a free entry's flit and route registers load in reset, which nothing reads (a mutant tried by
+hand survives every bench run).
 
 ## Targets and results
 
@@ -82,6 +110,8 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 | stop sign-off | SIGNOFF PASS | PASS, 28 passed, also with `--release` | signoff-4 (8b5e433); PASS, 28 passed, in signoff-5 (ed3cb62) |
 | stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-4 (8b5e433) |
 | stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82% | signoff-4 (8b5e433); VDD 0.37% in stop-8 |
+| main line's stop: setup and hold (SS and FF, extracted, `func` and `shift`) | 909 ps, setup and hold met | setup +2.06 ps, hold +4.97 ps | signoff-6 (d7dffad) |
+| main line's stop: sign-off | SIGNOFF PASS | PASS, 27 passed (`--record`): DRC 0 in the 36 windows run, LVS and routing pass, IR 0.53%, 8.98 mW, 26,175 routed cells | signoff-6 (d7dffad) |
 | static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.46% (stop0 VSS), row's own cells 1.86% (VSS) | `scripts/ir_instances.sh` in signoff-5 (ed3cb62) |
 | row static IR at power-virus power | 1.4% (row's share) | VDD 0.99%, VSS 1.18% | signoff-5 (ed3cb62) |
 | row sign-off | SIGNOFF PASS | PASS, 31 passed, also with `--release` | signoff-5 (ed3cb62) |
