@@ -116,6 +116,10 @@ The timing ECO's third round of VT swaps found nothing more to swap at +2.52 ps 
 with its new ``scan_en`` assertion) and clock report ``CLOCK REPORT PASS`` (87 s, on the ``--record`` run's
 parasitics).
 
+``runs/mesh_stop-signoff-6.png`` is this stop, drawn by ``make mesh_stop-routed-picture
+MESH_STOP_ROUTED_PICTURE=runs/mesh_stop-signoff-6.png`` in the run's build (flops orange, hold buffers crimson,
+port buffers blue, the clock tree green, other logic grey).
+
 Row
 ---
 
