@@ -45,7 +45,7 @@ Since release 1.0 (run signoff-6, `runs/signoff-6.rst`):
 - The row of run signoff-6 was still in its flow when this README was written, so every row figure below is
   release 1.0's.
 
-What stands:
+What stands for release 1.0:
 
 - The row reads SIGNOFF PASS, 31 passed, also with `--release`: setup +8.63 ps at SS, hold +9.34 ps at FF,
   static drop 0.99% (VDD) and 1.18% (VSS) against 1.4%, clock slew 26.8 ps at TT, and DRC, LVS and routing
