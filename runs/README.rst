@@ -302,7 +302,7 @@ routing; runs that did not reach them read "not run".
        first sign-off
      - both
      - stop: GDS, SIGNOFF PASS, 27 passed (``--record``), scan shift and clock report pass; first stop: FAIL on
-       ``port_buffers`` (``local_out_credit[0]``); row: in its tree step when recorded
+       ``port_buffers`` (``local_out_credit[0]``); row: in global routing when recorded
      - +2.06 (stop, sign-off, extracted)
      - 0
      - +4.97 (FF, stop)

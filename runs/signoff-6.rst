@@ -126,7 +126,9 @@ Row
 The row's flow started again at 06:40 from the new stop's views. The fast view's session wrote the hold view:
 762 output arcs moved to their shortest paths, ``east_out_flit[140]`` from 328.75 to 183.70 ps at no load (the
 first build's stop). Synthesis and the floorplan were those of the first attempt (their inputs had not
-changed), placement ended at 06:57, and the row was in its tree step when this record was written.
+changed), placement ended at 06:57, and the tree step's repair at both corners, with the hold view at FF,
+inserted 1,713 hold buffers and left setup -2.17 ps and hold +10.01 ps on placement estimates. Global routing
+was running when this record was written.
 
 Not run in this record
 ----------------------

@@ -42,7 +42,7 @@ Since release 1.0 (run signoff-6, `runs/signoff-6.rst`):
   and clock report pass. Commit d7dffad keeps a port buffer on a local input whose stretch from the pin holds
   only hold buffers, which the first stop of the run had lost (sign-off's `port_buffers` on
   `local_out_credit[0]`).
-- The row of run signoff-6 was still in its flow when this README was written, so every row figure below is
+- The row of run signoff-6 was still in its flow (global routing) when this README was written, so every row figure below is
   release 1.0's.
 
 What stands for release 1.0:
