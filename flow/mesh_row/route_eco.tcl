@@ -197,10 +197,39 @@ if { !$retry } {
   eco_report "after the repairs, every net estimated from global routing"
 }
 
-eco_detailed_route $block $retry_db $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt
+# The router's iterations, then what it leaves in a new session. In run
+# signoff-6 this route stood at 38 markers from its 6th to its 12th iteration
+# and at 10 or 11 (shorts on M6 and V6) from its 28th to its 37th. A session's
+# router keeps its first view of the wires, so after 24 iterations every
+# signal net on a marker loses its wire, the database is written for another
+# session (as on DRT-1231), and that session routes those nets again from
+# their guides, with the rest of the row as it stands.
+set drc_report $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt
+eco_detailed_route $block $retry_db $drc_report -droute_end_iter 24
 set violations [drt::detailed_route_num_drvs]
 if { $violations > 0 } {
-  utl::error FLW 931 "ECO routing left $violations violations."
+  set file [open $drc_report r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set stripped 0
+  foreach line $lines {
+    if { ![regexp {^\s*srcs:} $line] } { continue }
+    foreach { -> name } [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
+      set wire [$net getWire]
+      if { $wire eq "NULL" } { continue }
+      odb::dbWire_destroy $wire
+      incr stripped
+      puts "ECO: $name loses its wire, since the route left a marker on it"
+    }
+  }
+  if { $stripped == 0 } {
+    utl::error FLW 931 "ECO routing left $violations violations on no signal net that could lose its wire."
+  }
+  write_db $retry_db
+  utl::error FLW 934 "ECO routing left $violations violations; $stripped nets lose their wires and\
+    [file tail $retry_db] is written for another session."
 }
 
 filler_placement $::env(FILL_CELLS)
