@@ -136,7 +136,7 @@ Faults found after release 1.0
 
 Three faults were found in release 1.0 after it was handed over. The RTL and constraints are mended on the main
 line (commits 464a99f and 7893f92), and both levels are being laid out again from them (run signoff-6). The
-stop of that run reads SIGNOFF PASS; the row has not reached sign-off, so the views of release 1.0 stand, with
+stop of that run reads SIGNOFF PASS; the row has not reached sign-off (its routing ECO left shorts), so the views of release 1.0 stand, with
 these faults:
 
 * A flit driven at a local pin against a low ``ready`` in the stops' last reset cycle (the 17th cycle after

@@ -302,7 +302,9 @@ routing; runs that did not reach them read "not run".
        first sign-off
      - both
      - stop: GDS, SIGNOFF PASS, 27 passed (``--record``), scan shift and clock report pass; first stop: FAIL on
-       ``port_buffers`` (``local_out_credit[0]``); row: in global routing when recorded
+       ``port_buffers`` (``local_out_credit[0]``); stop sign-off in the call PASS, 28 passed; row: routed clean
+       (18 iterations), routing ECO left 12 shorts on M6 and V6 at stop 7's east edge after four sessions, row
+       build FAIL, not signed off
      - +2.06 (stop, sign-off, extracted)
      - 0
      - +4.97 (FF, stop)

@@ -128,11 +128,74 @@ The row's flow started again at 06:40 from the new stop's views. The fast view's
 first build's stop). Synthesis and the floorplan were those of the first attempt (their inputs had not
 changed), placement ended at 06:57, and the tree step's repair at both corners, with the hold view at FF,
 inserted 1,713 hold buffers and left setup -2.17 ps and hold +10.01 ps on placement estimates. Global routing
-was running when this record was written.
+(07:36, 15 min) inserted 727 more and left setup -3.87 ps and hold +10.00 ps.
+
+The working session ended there, and the call with it. In the next session ``make signoff`` was started again
+at 08:00 in the same clone and build, at commit 57ae4cf (the commits after d7dffad change documents and the run
+record only); the stamps ran again only the stop's sign-off and the row's stages from detailed routing.
+
+.. list-table:: Row, from global route
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - stop sign-off, beside the row (``signoff run signoff/mesh_stop.toml``)
+     - 08:33 (1,975 s)
+     - SIGNOFF PASS, 28 passed (``record`` now passes on the stop's recorded lines)
+   * - detailed route, 14 threads
+     - 08:47 (48 min 46 s), 18.8 GB peak
+     - markers 5,960, 482, 312, 10, 3, 3, 1 ... 1, 0 after 18 iterations
+   * - routing ECO, repairs (extracted row, ``flow/mesh_row/route_eco.tcl``)
+     - 08:59
+     - before: setup +6.79 ps, hold -17.81 ps; ``repair_timing`` sized 53 cells (setup +10.04 ps, hold
+       -0.91 ps); 127 endpoints under the hold margin each took an HB1xp67, none left without one; after: setup
+       +10.04 ps, hold +10.02 ps; 334 new or resized cells legalized, 604 nets routed again, 16 nets split on a
+       pin taken off first
+   * - routing ECO, detailed route
+     - stopped at 10:03 by hand
+     - markers 590, 409, 394, 44, 44, 39, then 38 from the 6th to the 12th iteration (the router's numbering), 46, 19, 16, 14 ... and 10
+       or 11 in the last ten of the 37 iterations run: shorts on M6 and cut shorts on V6. The session would have run to the
+       64th iteration and then stopped on FLW-931 without writing a database.
+
+The ECO now stops its route after 24 iterations, takes the wire off every signal net that a marker names, and
+writes the retry database that its DRT-1231 path already uses, so that the next session of the make loop
+routes those nets again (commit 43a662f). The call was started again at 10:16 with it; the stamps ran the stop's sign-off
+(SIGNOFF PASS, 28 passed, 1,854 s) and the ECO
+again from the routed row, with the same repairs.
+
+.. list-table:: Routing ECO at commit 43a662f
+   :header-rows: 1
+
+   * - session
+     - end
+     - markers
+   * - first (repairs and route, 24 iterations)
+     - 11:32
+     - 590 ... 14: shorts on M6 and V6 at x = 1290.8 um, stop 7's east edge, between the eastbound links
+       ``eastbound_flit[1189]``, ``[1205]``, ``[1218]``, ``[1219]`` and ``[1260]`` (stop 7's
+       ``east_out_flit`` to the east row-end stage) and stop 7's obstruction and M6 supply pins; 5 nets lose
+       their wires
+   * - second (route only)
+     - 12:21
+     - 273, 246, 232, 34 ... 12 (its first iteration routes the whole row again, 12 min); 4 nets lose their wires
+   * - third
+     - 13:03
+     - 240 ... 12, the same 4 nets
+   * - fourth
+     - 13:39
+     - 220 ... 12, the same 4 nets; the make loop ends: **row build FAIL** (11,785 s in this call)
+
+Each session ends on the same 12 markers on the same 4 nets, whose wires it routes back along stop 7's east edge
+on M6, so routing them again from their guides does not clear them. The detailed route before the ECO left no
+marker on them; why the ECO's incremental global route takes their guides onto M6 at the stop's edge was not
+found. The retry database of the last session (``build/mesh_row/results/asap7/mesh_row/eco/5_6_eco_retry.odb``)
+is kept in the build.
 
 Not run in this record
 ----------------------
 
-The row's sign-off, its own checks (floorplan, scan shift, clock report, flat timing, the IR of every stop
-instance, ``make handoff``) and ``--release`` at either level: the row had not reached its GDS when the working
-session had to land. The call keeps running and its remaining steps are not part of this record.
+The row's sign-off in both modes, with its timing report of ``shift``, the row's own checks (floorplan, scan
+shift, clock report, flat timing with the hold view, the IR of every stop instance, ``make handoff``), the
+row's ``--record`` and ``--release`` at either level: the row has no routed database. The call's summary
+lists each of them as FAIL, not run.

@@ -42,7 +42,11 @@ Since release 1.0 (run signoff-6, `runs/signoff-6.rst`):
   and clock report pass. Commit d7dffad keeps a port buffer on a local input whose stretch from the pin holds
   only hold buffers, which the first stop of the run had lost (sign-off's `port_buffers` on
   `local_out_credit[0]`).
-- The row of run signoff-6 was still in its flow (global routing) when this README was written, so every row figure below is
+- The row of run signoff-6 is not signed off: it routed clean (18 iterations), but its routing ECO, after
+  repairs that left setup +10.04 ps and hold +10.02 ps on its own timing, left 12 shorts on M6 and V6 at stop 7's
+  east edge, on four eastbound links from stop 7 to the east row-end stage, in each of four router sessions
+  (commit 43a662f routes the nets that a marker names again in a new session, which did not clear them). The
+  row's build therefore failed, and its sign-off and our own checks of it did not run. Every row figure below is
   release 1.0's.
 
 What stands for release 1.0:
