@@ -201,13 +201,14 @@ Leaving without a grant
 
 Allocation
    In each cycle every input chooses, by round-robin between its two channels, one head that can leave: a head that
-   leaves without a grant, or one whose egress entry for its channel at its output is empty or leaves in this cycle
-   and whose output received ``ready`` high in the previous cycle (see Egress). Each output then grants, by
-   round-robin, one of the inputs that chose it. A granted flit crosses the crossbar and is written into the egress
-   entry at the end of the cycle. A chosen head that leaves without a grant always leaves. An input's round-robin
-   pointer moves past the channel that left, and an output's pointer moves past the input it granted. A head that
-   is not chosen or not granted waits, and nothing else of its input moves in that cycle. After reset an input
-   prefers channel 0, and an output prefers the first other input in port order (north, south, east, west, local).
+   leaves without a grant, or one whose egress entry for its channel at its output is empty or would send in this
+   cycle if ``ready`` were high and whose output received ``ready`` high in the previous cycle (see Egress). Each
+   output then grants, by round-robin, one of the inputs that chose it. A granted flit crosses the crossbar and is
+   written into the egress entry at the end of the cycle. A chosen head that leaves without a grant always leaves. An
+   input's round-robin pointer moves past the channel that left, and an output's pointer moves past the input it
+   granted. A head that is not chosen or not granted waits, and nothing else of its input moves in that cycle. After
+   reset an input prefers channel 0, and an output prefers the first other input in port order (north, south, east,
+   west, local).
 
 Egress
    Each output has one entry for each channel. An entry sends when the receiver has room on that channel and
