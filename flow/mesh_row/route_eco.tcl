@@ -24,6 +24,51 @@ if { $retry } {
 }
 set block [ord::get_db_block]
 
+# No M5 to M7 in the gcell columns on a stop's east and west edges, for this
+# round's global and detailed routing. Such a column lies partly over the stop,
+# whose abstract obstructs M1 to M6 but leaves M7 open (global_route_setup.tcl),
+# so the global router counted M7 there that a pin can reach only through the
+# stop's obstruction. In run signoff-6 the round put hold cells 10 to 12 um
+# from stop 7's east_out_flit pins in the east end's 5.2 um channel; the
+# guides of those nets climbed to M7 in the pin's gcell and ran down the
+# column, and every detailed route left the same 12 shorts on M4 to M6 and V6
+# inside stop 7's edge. A region adjustment of these layers in that column
+# left the guides as they were, so the columns are blocked by obstructions,
+# which both routers read, and which go again before the database is written.
+# The nets leave the pins on M4 and turn in the next column.
+proc block_stop_edges { block } {
+  set lines [[$block getGCellGrid] getGridX]
+  set tech [ord::get_db_tech]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } { continue }
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      set left [lindex $lines 0]
+      set right ""
+      foreach x $lines {
+        if { $x <= $edge } {
+          set left $x
+        } elseif { $right eq "" } {
+          set right $x
+        }
+      }
+      foreach layer {M5 M6 M7} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+          $left [$box yMin] $right [$box yMax]]
+      }
+    }
+  }
+  puts "ECO: [llength $obstructions] routing obstructions on M5 to M7 along the stops' east and west edges"
+  return $obstructions
+}
+proc unblock_stop_edges { obstructions } {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set edge_obstructions [block_stop_edges $block]
+
 if { !$retry } {
   # Extracted parasitics, one rule set for both corners, read before the SDC:
   # its port budgets count from the register nearest the mean clock arrival,
@@ -227,11 +272,13 @@ if { $violations > 0 } {
   if { $stripped == 0 } {
     utl::error FLW 931 "ECO routing left $violations violations on no signal net that could lose its wire."
   }
+  unblock_stop_edges $edge_obstructions
   write_db $retry_db
   utl::error FLW 934 "ECO routing left $violations violations; $stripped nets lose their wires and\
     [file tail $retry_db] is written for another session."
 }
 
+unblock_stop_edges $edge_obstructions
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
