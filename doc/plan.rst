@@ -408,6 +408,16 @@ obstructs V6 over every stop and 0.2 um around it, which keeps any V6 pad and it
 leaves M7 open for the crossings. The row's floorplan check reads every routed row net and fails on any M6 wire
 or V6 pad inside a stop (seen failing on run row-7's database: the two nets of the shorts).
 
+The routing ECO on the routed row (``flow/mesh_row/route_eco.tcl``) legalizes its hold cells where the channels
+have room, which in the 5.2 um end channels can be 10 to 15 um from the pin they serve. Its incremental global
+route then took such nets up to M7 in the gcell column on a stop's edge, which lies partly over the stop where
+M7 is open, and down again by the cell. In run signoff-6 four links from stop 7's ``east_out_flit`` pins were
+guided so, and every detailed route of the ECO left the same 12 shorts on M4 to M6 and V6 inside the stop's
+edge. The ECO therefore puts routing obstructions on M5 to M7 over the gcell columns on each stop's east and west
+edges for its own global and detailed routing, and takes them off before it writes its database, so that such a
+net leaves its pin on M4 and turns in the next column. A region adjustment of those layers left the guides as
+they were. With the obstructions, the same repairs on the same row routed clean in one session (run signoff-7).
+
 The outline at RTL freeze is a goal of sign-off for both levels. The stop may cover at most 6,509 um2, its
 160.704 x 40.500 um outline. The row may cover at most 78,991 um2, which is eight such stops in a line with a
 10 um channel on every side, (8 x 160.704 + 20) x (40.5 + 20) um. The row's own outline of 1,296.000 x

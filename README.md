@@ -10,80 +10,64 @@ under a power-virus load.
 
 ![Routed row](runs/mesh_row.png)
 
-The routed row of run signoff-5 (`make routed-pictures`, commit ed3cb62): the whole row on top, then stop 3
+The routed row of run signoff-7 (`make mesh_row-routed-picture`, commit 0fdb2c8): the whole row on top, then stop 3
 with its north and south channels. Stops are grey, flops orange, hold buffers crimson, port buffers blue, the
 clock tree green and other logic grey; the M9 bump straps are purple and the M7 straps light blue. The boundary
 stages sit in the channels right over and under each stop's pins, and the local port buffers along the east half
-of the south channel. `runs/mesh_stop.png` is the routed stop of the same run.
+of the south channel. `runs/mesh_stop.png` is the routed stop of release 1.1, from run signoff-6 (commit d7dffad).
 
-**Version 1.0 (tag `v1.0`) is the released row: both levels read SIGNOFF PASS, and two of our own checks of
-the row fail and stand open. The main line mends two faults of its RTL and its shift constraints, and is not
-signed off yet.** The hand-off views come from run signoff-5 (commit ed3cb62), whose results this README and
-the integration notes give unless a line names run signoff-6; `doc/release-notes.rst` has the release notes and
-the faults of release 1.0.
+**Version 1.1 (tag `v1.1`) is the released row: both levels read SIGNOFF PASS, also with `--release`, and of
+our own checks only the row's clock report fails.** Release 1.1 mends the three faults of release 1.0 (two in
+the stop's RTL and one in the shift constraints, given in `doc/release-notes.rst`). Its stop comes from run
+signoff-6 (commit d7dffad, `runs/signoff-6.rst`) and its row from run signoff-7 (commit 0fdb2c8,
+`runs/signoff-7.rst`), which took signoff-6's build on from the row's routing ECO. This README and the
+integration notes give their results unless a line names another run. Release 1.0 (tag `v1.0`, run signoff-5)
+is kept as it was.
 
-Since release 1.0 (run signoff-6, `runs/signoff-6.rst`):
+What release 1.1 changes:
 
 - The stop's RTL is mended at commit 464a99f. An ingress bank no longer takes part of a flit that arrives in
   its last reset cycle, and an input no longer chooses a head whose output's `ready` was low in the previous
   cycle, so its other channel leaves while a partner is in reset (one cycle of waiting is left, stated in the
-  interface specification under Egress). The bench runs `reset_row` and `reset_partner` have cases that fail on
-  release 1.0's RTL and pass on the mended one, and one more in `reset_partner` that catches the mutant of the
-  output pointer that the change had let survive.
+  interface specification under Allocation and Egress). The bench runs `reset_row` and `reset_partner` have
+  cases that fail on release 1.0's RTL and pass on the mended one, and one more in `reset_partner` that catches
+  the mutant of the output pointer that the change had let survive.
 - The shift constraints leave `scan_en` free (commit 7893f92), so that OpenSTA passes the scan clock through the
   clock gates and `shift` times every register; the chip's test controller must then change `scan_en` only
   while `scan_clk` is stopped. With `scan_en` held at 1, as in release 1.0, a plain OpenSTA session left every
-  register behind a clock gate unclocked in `shift` (5,198 of a stop's 5,808 registers, `runs/shift-constraints.rst`).
+  register behind a clock gate unclocked in `shift` (5,198 of a stop's 5,808 registers,
+  `runs/shift-constraints.rst`). Both levels' sign-off of `shift` now times the gated registers: at the row, the
+  worst hold path at FF (+6.09 ps) ends at a north boundary stage's register clocked through its inbound gate.
 - The row's flow repairs hold at FF against a stop view whose clock-to-output arcs take each output's shortest
-  path (commit a00655e), the cause of release 1.0's flat hold miss.
-- The stop of run signoff-6, built from the mended RTL and the current constraints, reads SIGNOFF PASS with 27
-  groups passed (commit d7dffad, `--record`): setup +2.06 ps at SS, hold +4.97 ps at FF, and in `shift` every
-  register behind a clock gate timed (hold +5.0 ps, setup +8.56 ns at the 10 ns scan period). Its scan shift
-  and clock report pass. Commit d7dffad keeps a port buffer on a local input whose stretch from the pin holds
-  only hold buffers, which the first stop of the run had lost (sign-off's `port_buffers` on
-  `local_out_credit[0]`).
-- The row of run signoff-6 is not signed off: it routed clean (18 iterations), but its routing ECO, after
-  repairs that left setup +10.04 ps and hold +10.02 ps on its own timing, left 12 shorts on M6 and V6 at stop 7's
-  east edge, on four eastbound links from stop 7 to the east row-end stage, in each of four router sessions
-  (commit 43a662f routes the nets that a marker names again in a new session, which did not clear them). The
-  row's build therefore failed, and its sign-off and our own checks of it did not run. Every row figure below is
-  release 1.0's.
+  path (commit a00655e). Flat timing of the row, which failed hold by 5.3 ps in release 1.0, passes in both
+  modes at both corners (run signoff-7).
+- The row's routing ECO blocks M5 to M7 along the stops' east and west edges for its own routing (commit
+  0fdb2c8). Without it, the ECO of run signoff-6 left 12 shorts at stop 7's east edge in each of four router
+  sessions; with it, the same repairs routed clean in one session.
 
-What stands for release 1.0:
+Results of release 1.1:
 
-- The row reads SIGNOFF PASS, 31 passed, also with `--release`: setup +8.63 ps at SS, hold +9.34 ps at FF,
-  static drop 0.99% (VDD) and 1.18% (VSS) against 1.4%, clock slew 26.8 ps at TT, and DRC, LVS and routing
-  clean (run signoff-5, commit ed3cb62). The stop reads SIGNOFF PASS, 28 passed: setup +9.49 ps,
-  hold +4.51 ps (runs signoff-4 and signoff-5, the same stop databases; `--release` in run signoff-4).
-- Our own checks of that run that pass: scan shift at both levels, the stop's clock report, the floorplan
-  checks at both levels, the IR of every stop instance at 1.25 times power-virus power and `make handoff`.
-- The row's miss of run signoff-4 (setup -1.36 ps on `south_out_credit[9]`) had its cause in the routing ECO,
-  which chose the register that the port budgets count from before it read the extracted parasitics, 11.6 ps
-  before sign-off's choice. The ECO now reads them first and gives a hold cell to each endpoint that its hold
-  repair leaves under the margin (commit ed3cb62).
+- The stop reads SIGNOFF PASS, 28 passed: setup +2.06 ps at SS, hold +4.97 ps at FF, static drop 0.53%, 8.98 mW
+  (run signoff-6). Its scan shift and clock report pass.
+- The row reads SIGNOFF PASS, 31 passed: setup +10.04 ps at SS, hold +6.09 ps at FF (`shift`; +7.08 ps in
+  `func`), static drop 0.97% (VDD) and 1.14% (VSS) against 1.4%, clock slew 21.8 ps at TT, 81.65 mW, and DRC,
+  LVS and routing clean (run signoff-7).
+- Our own checks of the row pass but one: floorplan, scan shift, flat timing (setup +10.0 ps at SS, hold
+  +3.8 ps at FF in `shift` and +4.8 ps in `func`), the IR of every stop instance at 1.25 times power-virus
+  power (worst 2.10%, `stop0` VSS, against 3%) and `make handoff`.
 
 What is open (each stands in `signoff/pending` with its figure):
 
-- Flat timing of the row fails hold at FF by 5.3 ps on 132 stop-to-row endpoints (stop 7 into the east
-  row-end stage, in `func` and `shift`), where sign-off on the stop's views reads +10.04 ps at worst. The stop's
-  timing views carry one clock-to-output arc an output, from its longest path (301 ps at FF on
-  `east_out_flit[140]`, whose shortest path takes about 171 ps), so the row's flow and sign-off read those hold paths
-  too kindly. The row's flow now repairs against a hold view of the stop (commit a00655e), which no routed row
-  has been judged with yet. Flat setup passes (+5.2 ps at SS), the header bits' miss of run row-11 included.
-  The row's own Liberty views (`make handoff`) are written the same way: chip integration should time hold
-  into the row's outputs flat, or from the row's netlist and SPEF (see the integration notes).
-- The clock report finds 25 stop-to-row pairs over the plan's 56 ps setup clock difference at SS (to 86.3 ps)
-  and 34 over its 36 ps hold difference at FF (to 56.1 ps), after three attempts (runs row-6 to row-8).
-- The two levels have not read SIGNOFF PASS in one `make signoff` from a clean checkout. Run signoff-4 (commit
-  8b5e433) was that call: it reached the row's GDS in 6 h 49 min and the row's sign-off missed setup by
-  1.36 ps. Run signoff-5 is `make signoff` in that build at commit ed3cb62, which ran again only the row's
-  routing ECO and what follows it (52 min to the row's GDS, 1 h 31 min to the row's sign-off). A clean call
-  takes about 7.5 hours on this machine. Run signoff-6 is such a call on the mended RTL.
-
-The row's sign-off of `shift` with the current constraints has not been run yet. Release 1.0's row was signed
-off with `scan_en` held at 1, which sign-off's own reading clocks through the gates, but which leaves the
-registers behind them unclocked in a plain OpenSTA session (5,220 of the row's 5,387 registers on its
-synthesized netlist).
+- The clock report finds 21 stop-to-row and stop-to-stop pairs over the plan's 56 ps setup clock difference at
+  SS (to 93.0 ps) and 23 over its 36 ps hold difference at FF (to 63.1 ps) (run signoff-7), after three
+  attempts (runs row-6 to row-8). Sign-off and flat timing meet setup and hold on every such pair.
+- The two levels have not read SIGNOFF PASS in one `make signoff` from a clean checkout. Run signoff-6 was such
+  a call on the mended RTL: it built and signed off the stop and routed the row, and its row's ECO failed;
+  run signoff-7 took its build on from that ECO with the commit that mends it. A clean call takes about 7.5
+  hours on this machine, longer than a working session.
+- The row's own Liberty views (`make handoff`) carry one clock-to-output arc an output, from its longest path,
+  so hold into the chip from the row's outputs reads too kind on them: the integration notes tell the chip to
+  time hold at the row's outputs from the netlist and SPEF.
 
 Known weaknesses, besides the open items in `signoff/pending`: the stop's ECO (`flow/eco/route_eco.tcl`,
 `flow/eco/vt_swap_eco.tcl`) also sources its SDC before it reads the extracted parasitics, so its port budgets
@@ -102,7 +86,11 @@ step as committed does not rename. The row ECO's hold repair (`repair_timing -ho
 table while its slack moves, so the number of buffers it added is read from the cell count alone. In the
 ingress bank, `rst_n` gates the entries' write enables as well as the channel push, and no test can see the
 first: without it a free entry's flit and route registers load in reset, which nothing reads (a mutant tried by
-hand survives every bench run).
+hand survives every bench run). Sign-off's `mutants` group notes two survivors in the ingress bank at the row
+(run signoff-7): the hop count of a stored configuration packet decremented when it is already 0, and an
+entry's route computed again in every cycle. By reading the RTL neither can reach a port (a packet with a hop
+count of 0 is consumed by the stop that stores it, and a stored route changes only when the stop's position
+or state does, in the cycle that raises `reroute`), so no test was written for them.
 
 ## Targets and results
 
