@@ -1,20 +1,19 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run signoff-5), which the
+The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run signoff-7), which the
 chip places once for each of the eight rows of its 8x8 mesh, between the core tiles to the north and the
 last-level cache slices to the south. It holds eight mesh stops (``stop0`` at the west end to ``stop7`` at the
 east end) and the row's own logic in channels of 8.64 um (north and south) and 5.184 um (ends). It has no
 macros. What is seen at its ports is specified in *Interface of the mesh row and the mesh stop*, and its
 structure in *Plan of the mesh row*.
 
-**Release 1.0. Both levels read SIGNOFF PASS.** The GDS and views come from run signoff-5 (commit ed3cb62):
+**Release 1.1. Both levels read SIGNOFF PASS.** The GDS and views come from run signoff-7 (commit 0fdb2c8):
 the row reads SIGNOFF PASS with 31 groups passed, also with ``--release``, and the stop, whose databases are
-those of run signoff-4 (commit 8b5e433), with 28. Two of our own checks, flat timing (hold at FF, stop to
-row) and the clock report, still fail; they are listed under Open items. Three faults of release 1.0, in the
-stop's reset and allocation and in ``mesh_row_shift.sdc``, are given in the release notes. They are mended on
-the main line, which is being laid out again (run signoff-6) and has not been handed over; the figures here are
-release 1.0's unless a line names run signoff-6.
+those of run signoff-6 (commit d7dffad), with 28. Of our own checks only the clock report fails; it is listed
+under Open items. Release 1.1 mends the three faults of release 1.0, in the stop's reset and allocation and in
+``mesh_row_shift.sdc``, which the release notes give. Figures here are release 1.1's unless a line names
+another run.
 
 Placement
 ---------
@@ -29,12 +28,11 @@ measured from the row's south-west corner. Its north, south and local pins fall 
 Pins
 ----
 
-All budgets are external delays, input and output alike, with a minimum of 0 ps. They count from the clock at
-one of the row's own registers near the mean arrival, which sign-off found 620.5 ps after ``mesh_clk`` at SS
-and 338.3 ps at FF on the row of run signoff-4, whose clock tree the released row keeps (run row-7: 557 and
-350 ps). The partner's side of each path must fit in its budget at SS and hold at FF, its own
-skew to the row included. Sign-off drives every input with a ``BUFx2_ASAP7_75t_R`` and loads every output with
-4 fF.
+All budgets are external delays, input and output alike, with a minimum of 0 ps. They count from the clock at one
+of the row's own registers near the mean arrival, which sign-off found 617.1 ps after ``mesh_clk`` at SS and 339.0
+ps at FF on the row of run signoff-7 (release 1.0, run signoff-4: 620.5 and 338.3 ps). The partner's side of each
+path must fit in its budget at SS and hold at FF, its own skew to the row included. Sign-off drives every input
+with a ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF.
 
 .. list-table:: Pins and budgets (pin counts and layers from the abstract of run row-7)
    :header-rows: 1
@@ -291,8 +289,8 @@ Power
 -----
 
 At power-virus activity (the testbench's run that drives every port of every stop as fast as credits allow for
-20,000 cycles, payloads toggling half their bits) sign-off reads 80.4 mW for the row at TT (run signoff-5), about
-115 mA for each rail at 0.70 V. One stop alone reads 8.86 mW (runs signoff-4 and signoff-5).
+20,000 cycles, payloads toggling half their bits) sign-off reads 81.65 mW for the row at TT (run signoff-7), about
+117 mA for each rail at 0.70 V. One stop alone reads 8.98 mW (run signoff-6).
 
 Timing the row
 --------------
@@ -354,43 +352,40 @@ At the chip the Liberty models stand for the row, but they leave some things out
 - ``write_timing_model`` gives each output one clock-to-output arc, from its longest path, in every corner's
   model. Hold into the chip from the row's outputs, read on ``mesh_row_ff.lib``, is therefore too kind by the
   difference between an output's longest and shortest path. The same holds for the stop's views inside the
-  row: in run signoff-5 the fast view gave ``stop7`` 301 ps from ``clk`` to ``east_out_flit[140]``, whose
-  shortest path in the flat row takes about 171 ps. Time hold at the row's outputs from the netlist and SPEF in
-  ``build/handoff``, as flat timing does, not from the models.
+  row: in release 1.0 (run signoff-5) the fast view gave ``stop7`` 301 ps from ``clk`` to
+  ``east_out_flit[140]``, whose shortest path in the flat row takes about 171 ps, and flat timing missed hold
+  by 5.3 ps. The row's flow now repairs hold against a copy of the stop's fast view with each output's arc
+  moved to its shortest path, and flat timing passes; the row's own models in the hand-off are still written
+  the plain way. Time hold at the row's outputs from the netlist and SPEF in ``build/handoff``, as flat timing
+  does, not from the models.
 
 ``scripts/flat_timing.sh`` times the row flat, with both levels' final netlists and sign-off's SS and FF
 parasitics, in both modes at both corners, with the port budgets counted from the mean arrival of the row's
 own registers as at sign-off. Flat timing reads worse than sign-off on the stop's views at the local inputs,
 since the views carry no variation inside a stop.
 
-.. list-table:: Sign-off on the stop's views against flat timing (run signoff-5)
+.. list-table:: Sign-off on the stop's views against flat timing (run signoff-7)
    :header-rows: 1
 
    * - check
      - sign-off, stops as views
      - flat
    * - ``func`` setup, SS
-     - +8.63 ps, the local inputs met
-     - +5.2 ps; every class met, the header bits of the local flit (``local_in_flit[143:134]``) included
-   * - ``func`` hold, FF
      - +10.04 ps
-     - -5.3 ps on 132 stop-to-row endpoints (TNS -281.9 ps), worst ``stop7`` egress into
-       ``east_stage/outer_out_flit[140]``; every other class met
+     - +10.0 ps, at the same port (``north_in_flit[735]``); the local inputs met
+   * - ``func`` hold, FF
+     - +7.08 ps
+     - +4.8 ps at ``local_out_ready[3]`` into stop 3; stop to row +10.9 ps, inside a stop +10.0 ps
    * - ``shift`` hold, FF
-     - +9.34 ps
-     - -5.3 ps on the same stop-to-row endpoints; the scan inputs met
+     - +6.09 ps
+     - +3.8 ps; stop to row +10.9 ps
    * - ``shift`` setup, SS
-     - +837.7 ps
-     - +837.7 ps
+     - +835.7 ps
+     - +835.7 ps
 
-The ``shift`` figures were read with ``scan_en`` held at 1. Sign-off and flat timing both clocked the registers
-behind the clock gates all the same, but neither has been run with the constraints described under Clocks and
-modes.
-
-The hold miss is the views' single clock-to-output arc (above): the row's flow repaired hold on the stop's
-longest clock-to-output paths, so its hold cells stop short on the shortest ones. On the row of run row-11
-flat hold read +1.7 ps and setup -8.7 ps at the header bits; the stop of run stop-9, under this row, closes the
-header bits at 395 ps (design review, row 24), and flat setup now passes.
+Both now time ``shift`` with ``scan_en`` free, and both clock the registers behind the clock gates through them.
+In release 1.0 (run signoff-5) flat hold read -5.3 ps on 132 stop-to-row endpoints (``stop7`` into the east
+row-end stage), because the row's flow repaired hold on the stop's longest clock-to-output paths (above).
 
 IR per stop instance
 --------------------
@@ -398,11 +393,11 @@ IR per stop instance
 The IR limit is 3% per rail (21.0 mV at 0.70 V) at 1.25 times power-virus power, and it is held in every stop
 instance. ``scripts/ir_instances.sh`` takes each instance's own power-virus activity, scales the stop's map to
 1.25 times it, and adds the row grid's drop at that instance's pins at the same scale. Sign-off holds each
-level to its own share at power-virus power. The row's grid read VDD 0.99% and VSS 1.18% against 1.4% (run
-signoff-5; 1.65% on VDD in run row-9, before one more VDD strap in each end channel), and the stop read VSS
-0.82% against 1.0% (runs signoff-4 and signoff-5; VDD 0.37% in run stop-8).
+level to its own share at power-virus power. The row's grid read VDD 0.97% and VSS 1.14% against 1.4% (run
+signoff-7; 1.65% on VDD in run row-9, before one more VDD strap in each end channel), and the stop read 0.53%
+against 1.0% (run signoff-6).
 
-.. list-table:: Worst drop at 1.25 times power-virus power (run signoff-5, ``build/handoff/ir/worst.csv``)
+.. list-table:: Worst drop at 1.25 times power-virus power (run signoff-7, ``build/handoff/ir/worst.csv``)
    :header-rows: 1
 
    * - instance
@@ -411,79 +406,76 @@ signoff-5; 1.65% on VDD in run row-9, before one more VDD strap in each end chan
      - VSS (%)
      - VSS at x, y (um)
    * - ``stop0``
-     - 1.159
-     - 66.3, 34.6
-     - 2.457
-     - 5.4, 25.1
+     - 1.234
+     - 57.3, 33.5
+     - 2.101
+     - 5.6, 25.1
    * - ``stop1``
-     - 0.987
-     - 267.2, 23.8
-     - 0.875
-     - 226.9, 34.8
+     - 1.040
+     - 282.7, 25.9
+     - 0.963
+     - 325.8, 18.1
    * - ``stop2``
-     - 1.232
-     - 480.8, 28.6
-     - 1.065
-     - 326.8, 25.1
+     - 1.337
+     - 486.5, 17.8
+     - 0.983
+     - 442.9, 25.7
    * - ``stop3``
-     - 1.223
-     - 566.3, 45.9
-     - 1.033
-     - 490.5, 25.1
+     - 1.262
+     - 647.2, 17.8
+     - 1.044
+     - 647.2, 18.1
    * - ``stop4``
-     - 1.192
-     - 772.3, 27.5
-     - 1.219
-     - 648.2, 25.1
+     - 1.241
+     - 764.7, 25.9
+     - 1.092
+     - 722.2, 47.3
    * - ``stop5``
-     - 1.194
-     - 869.8, 34.6
-     - 1.188
-     - 808.9, 25.1
+     - 1.274
+     - 860.9, 33.5
+     - 1.010
+     - 832.9, 27.3
    * - ``stop6``
-     - 0.927
-     - 1,070.7, 23.8
-     - 0.865
-     - 1,030.4, 34.8
+     - 0.964
+     - 1,086.3, 25.9
+     - 0.899
+     - 1,021.6, 33.8
    * - ``stop7``
-     - 2.125
-     - 1,284.7, 28.6
-     - 0.901
-     - 1,209.2, 45.6
+     - 1.813
+     - 1,290.0, 17.8
+     - 0.941
+     - 1,246.0, 23.5
    * - row's own cells
-     - 1.755
-     - 1,293.8, 21.6
-     - 1.863
-     - 0.7, 22.9
+     - 1.696
+     - 1,293.6, 29.2
+     - 1.854
+     - 0.1, 34.8
 
 Each figure is the instance's worst point with the row's drop at its nearest tap, and each lies where the hand-off's
 ``ir/worst.txt`` puts it, in um from the row's south-west corner. The limit is 3% on every line. The worst instance,
-``stop0`` VSS, is 1.03% of its own and 1.46% of the row's (run signoff-5, ``build/ir_instances/report.txt``).
+``stop0`` VSS, is 0.66% of its own and 1.47% of the row's (run signoff-7, ``build/ir_instances/report.txt``).
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure. All are from run signoff-5 (commit ed3cb62).
+The clock differences stand in ``signoff/pending`` with their figure. All are from run signoff-7 (commit
+0fdb2c8).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - flat timing
-     - hold 5.3 ps short at FF on 132 stop-to-row endpoints (``stop7`` into the east stage), in ``func`` and
-       ``shift`` (table under Timing the row); setup met
    * - clock differences
-     - 25 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 86.3 ps) and 34 over the
-       36 ps allowed for hold at FF (to 56.1 ps); sign-off meets setup and hold on every such pair, flat timing
-       setup on every pair
+     - 21 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 93.0 ps) and 23 over the
+       36 ps allowed for hold at FF (to 63.1 ps); sign-off and flat timing meet setup and hold on every such pair
    * - timing models
      - the row's minimum clock tree path stands above its maximum, and each output has one clock-to-output arc,
        its longest path (under Timing the row)
    * - clean build
-     - the release build is run signoff-4's clean call (commit 8b5e433) continued at commit ed3cb62 from the row's
-       routing ECO (run signoff-5); one ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels
-       has not been run (about 7.5 hours on the build machine)
+     - the release build is run signoff-6's clean call (commit 464a99f, restarted at d7dffad) continued at
+       commit 0fdb2c8 from the row's routing ECO (run signoff-7); one ``make signoff`` from a clean checkout with
+       SIGNOFF PASS at both levels has not been run (about 7.5 hours on the build machine)
 
 The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
 their pins only in the row's LVS.

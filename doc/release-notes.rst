@@ -1,5 +1,114 @@
-Release notes, mesh row 1.0
-===========================
+Release notes, mesh row
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 mends the three faults found in release 1.0 (listed under Release 1.0, Faults found after release
+1.0) and hands over the row laid out again from the mended RTL. Ports, floorplan, budgets and hand-off views
+are those of release 1.0. The RTL is frozen at commit 464a99f, and the shift constraints changed at commit
+7893f92.
+
+The stop comes from run signoff-6 (commit d7dffad, ``runs/signoff-6.rst``). The row comes from run signoff-7
+(commit 0fdb2c8, ``runs/signoff-7.rst``), which took signoff-6's build on from the row's routing ECO with the
+commit that mends it; its views are the hand-off of this release.
+
+Status
+~~~~~~
+
+Both levels read SIGNOFF PASS from the installed ``signoff`` command, also with ``--release``: the row with 31
+groups passed (run signoff-7) and the stop with 28 (runs signoff-6 and signoff-7). Our own checks of the
+release build: scan shift at both levels, the stop's clock report, the row's floorplan check, flat timing of
+the row, the IR of every stop instance at 1.25 times power-virus power and ``make handoff`` pass; the row's
+clock report fails (Open items). The two levels have not read SIGNOFF PASS in one ``make signoff`` from a
+clean checkout (Open items).
+
+Changes
+~~~~~~~
+
+* A flit driven at a local pin against a low ``ready`` in the stops' last reset cycle is no longer taken in
+  part: no port takes a flit while the logic behind it is in reset (commit 464a99f).
+* An input no longer keeps choosing a head whose output received ``ready`` low in the previous cycle, so its
+  other channel leaves while that output's partner is in reset. The interface specification states the rule
+  under Allocation and Egress, with the one cycle in which the other channel may still wait (commit 464a99f).
+* ``mesh_row_shift.sdc`` leaves ``scan_en`` free, so that a plain OpenSTA session clocks every register behind
+  a clock gate in ``shift``; the chip's test controller must change ``scan_en`` only while ``scan_clk`` is
+  stopped (commit 7893f92; *Integrating the mesh row*, Clocks and modes).
+* The row's flow repairs hold against a stop view whose clock-to-output arcs take each output's shortest path
+  (commit a00655e). Flat timing of the row, which missed hold by 5.3 ps in release 1.0, passes.
+
+Figures
+~~~~~~~
+
+Timing is at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at FF as well. Power and IR are at TT
+(0.70 V) under the testbench's power-virus activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - stop (``mesh_stop``, run signoff-6)
+     - row (``mesh_row``, run signoff-7)
+   * - setup at SS, sign-off
+     - met at 909 ps
+     - +2.06 ps
+     - +10.04 ps (stops as views)
+   * - hold at FF, sign-off
+     - met
+     - +4.97 ps
+     - +6.09 ps (``shift``), +7.08 ps (``func``)
+   * - flat timing of the row, own check
+     - met
+     -
+     - setup +10.0 ps at SS; hold +4.8 ps (``func``) and +3.8 ps (``shift``) at FF
+   * - static drop at power-virus power, sign-off
+     - 1.0% (stop), 1.4% (row)
+     - 0.53%
+     - VDD 0.97%, VSS 1.14%
+   * - static drop at 1.25 times power-virus power, own check
+     - 3% per rail
+     - worst instance ``stop0``, VSS 2.10%
+     - row's own cells, VSS 1.85%
+   * - power at power-virus activity (TT)
+     -
+     - 8.98 mW
+     - 81.65 mW
+   * - clock slew at TT
+     - 60 ps
+     -
+     - 21.8 ps
+   * - routed cells
+     -
+     - 26,175
+     - 28,544 of the row's own (fill and taps aside), and 8 stops
+   * - outline
+     - 6,509 um2 (stop), 78,991 um2 (row)
+     - 160.704 x 40.500 um
+     - 1,296.000 x 57.780 um
+   * - DRC, LVS, routing
+     - clean
+     - 0 in 36 windows, clean, no marker
+     - 0 in 156 windows, clean, no marker
+
+Open items
+~~~~~~~~~~
+
+* The clock report (``signoff/pending``): 21 stop-to-row and stop-to-stop pairs over the plan's 56 ps setup
+  clock difference at SS (to 93.0 ps) and 23 over its 36 ps hold difference at FF (to 63.1 ps). Sign-off and
+  flat timing meet setup and hold on every pair.
+* The row's own timing models carry one clock-to-output arc an output, its longest path, so hold into the chip
+  from the row's outputs reads too kind on them: time hold at the row's outputs from its netlist and SPEF.
+* One ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels has not been run: it takes about
+  7.5 hours on the build machine. Run signoff-6 was such a call; its row's routing ECO failed, and run
+  signoff-7 took its build on from there.
+
+The DRC deck ran on 36 of the stop's 85 windows and on 156 of the row's 780, so the other windows were not
+checked; the stops were traced to their pins only in the row's LVS, and no test pattern was applied in scan
+shift.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the Quabbin-MS mesh row to chip integration as a hard block in ASAP7. The row is one row of
 the 8x8 on-die mesh of a 64-core server processor. It holds eight identical mesh stops, hardened once as
@@ -15,7 +124,7 @@ signoff-4's. The release commit hands over that run's views unchanged (records i
 ``runs/signoff-5.rst``).
 
 Status
-------
+~~~~~~
 
 Both levels read SIGNOFF PASS from the installed ``signoff`` command, also with ``--release``: the row with
 31 groups passed (run signoff-5) and the stop with 28 (runs signoff-4 and signoff-5; its ``--release`` in run
@@ -26,7 +135,7 @@ from a clean checkout: that call takes about 7.5 hours on the build machine, and
 sign-off miss (commit ed3cb62) came after the clean call of run signoff-4.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes every view to ``build/handoff/`` with a manifest of sizes, hashes and the commit, and
 reads each one back into the tool that uses it. How to place, supply and time the row is given in *Integrating
@@ -55,7 +164,7 @@ the mesh row*.
        each (``ir/stop0_VDD.png`` and so on), ``ir/worst.csv`` and ``ir/worst.txt``
 
 Figures
--------
+~~~~~~~
 
 Timing is at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at FF as well. Power and IR are at TT
 (0.70 V) under the testbench's power-virus activity.
@@ -109,7 +218,7 @@ Timing is at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at FF as wel
      - 0 in 156 windows, clean, no marker
 
 Open items
-----------
+~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure.
 
@@ -124,7 +233,7 @@ Each stands in ``signoff/pending`` with its figure.
 * One ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels has not been run (see Status).
 
 Not checked
------------
+~~~~~~~~~~~
 
 The DRC deck ran on 36 of the stop's 85 windows and on 156 of the row's 780, as sign-off draws them, so the
 other windows were not checked. The kit has no LVS deck: sign-off traced the metal and vias to the cells' pins
@@ -132,12 +241,10 @@ and extracted no device, and the stops were traced to their pins only in the row
 simulation shifts through every chain but applies no test pattern, so stuck-at coverage was not measured.
 
 Faults found after release 1.0
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three faults were found in release 1.0 after it was handed over. The RTL and constraints are mended on the main
-line (commits 464a99f and 7893f92), and both levels are being laid out again from them (run signoff-6). The
-stop of that run reads SIGNOFF PASS; the row has not reached sign-off (its routing ECO left shorts), so the views of release 1.0 stand, with
-these faults:
+line (commits 464a99f and 7893f92) and in release 1.1. Release 1.0 has these faults:
 
 * A flit driven at a local pin against a low ``ready`` in the stops' last reset cycle (the 17th cycle after
   ``rst_n`` rises, sampled at the 18th edge) is taken in part: the local bank returns two credits too many on
@@ -145,8 +252,7 @@ these faults:
   reset. A sender that keeps the link protocol never sends that flit.
 * While the partner of an output is in reset, a head for that output holds its input's other channel, for as
   long as the partner's reset lasts (16 cycles or more). No flit is lost, and the other channel moves again
-  when the partner's ``ready`` rises. The interface specification states the rule of the mended allocator
-  under Egress.
+  when the partner's ``ready`` rises.
 * ``mesh_row_shift.sdc`` holds ``scan_en`` at 1. OpenSTA then passes no clock edge through the kit's clock
   gates, so a plain OpenSTA session with that file leaves every register behind a clock gate unclocked in
   ``shift``. Time ``shift`` with the row's shift constraints of commit 7893f92, which leave ``scan_en`` free,

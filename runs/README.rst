@@ -312,6 +312,19 @@ routing; runs that did not reach them read "not run".
      - 0 (stop's routers: 30 iterations, ECO 1,092 to 0, local round 470 to 0)
      - 6,508.5 (die, stop)
      - ``signoff-6.rst``
+   * - signoff-7, signoff-6's build at 0fdb2c8 (the row's routing ECO onward), then the row's sign-off and own
+       checks
+     - ``mesh_row``
+     - row: ECO routed clean in one session (584, 408, 390, 32, 0), GDS; SIGNOFF PASS, 31 passed (30 with
+       ``--record``); own checks: floorplan, scan shift, flat timing, IR instances and hand-off pass; clock
+       report fails
+     - +10.04 (row, sign-off, extracted)
+     - 0
+     - +6.09 (FF, row, ``shift``)
+     - not run (incremental)
+     - 0 (row's ECO router)
+     - 74,882.9 (die, row)
+     - ``signoff-7.rst``
    * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
      - ``mesh_stop``
      - ECO detailed route, one session, routed clean (three sessions in signoff-2)

@@ -125,7 +125,8 @@ at SS, and the worst hold path in each mode at FF is ``north_in_flit[410]`` into
 1.144% (limit 1.4%), 81.65 mW on the power-virus test at TT, slew at most 0.2815 ns at SS
 (``east_stage/outbound_gate/gate/CLK``, limit 0.32 ns), 0 opens and 0 shorts on 38,199 signal nets, DRC 0 in
 the 156 windows that the deck ran on (of 780), LVS clean (traced to the cells' and the stops' pins), 10,986
-cells (buffers and ties aside)::
+cells by sign-off's count (buffers and ties aside; 28,544 of the row's own cells on the final database, fill,
+taps and the stops aside, 7,975 of them hold cells)::
 
     mesh_row: setup_slack_ns=0.010042 hold_slack_ns=0.006093 power_mw=81.65 timed_endpoints=47039
     exceptions=11 excepted_endpoints=10866 max_delays_ns=10.909 cell_area_um2=3875.2 wire_length_um=1.2472e+05
@@ -156,6 +157,19 @@ reroute enable. By reading the RTL, no test at the ports can see either: a confi
 is 0 is consumed by the stop that stores it, so the stored count never leaves, and a data entry's route
 computed again in any cycle equals its stored route, since the stop's position and state change only in the
 cycle that raises ``reroute``. No test was added for them.
+
+Release 1.1
+-----------
+
+From 18:27, at commit a3c8515 (which adds this record's first part and changes no input of either level), both
+levels were signed off with ``--release``, each with its own ``--out``, side by side:
+
+* ``signoff run signoff/mesh_stop.toml --release`` on the stop of run signoff-6: SIGNOFF PASS mesh_stop: 28
+  passed; not applicable: frozen, macros, antenna, rebuilt, levels and faults (19:04, ``record`` 21 of 21).
+* ``signoff run signoff/mesh_row.toml --release`` on the row of this run: SIGNOFF PASS mesh_row: 31 passed;
+  not applicable: frozen, antenna and rebuilt (19:18).
+
+The hand-off of release 1.1 is this run's ``build/handoff`` (``make handoff``, HANDOFF PASS).
 
 ``runs/mesh_row-signoff-7.png`` is this row, drawn by ``make mesh_row-routed-picture
 MESH_ROW_ROUTED_PICTURE=runs/mesh_row-signoff-7.png`` in the run's build.

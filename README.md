@@ -56,7 +56,7 @@ Results of release 1.1:
   +3.8 ps at FF in `shift` and +4.8 ps in `func`), the IR of every stop instance at 1.25 times power-virus
   power (worst 2.10%, `stop0` VSS, against 3%) and `make handoff`.
 
-What is open (each stands in `signoff/pending` with its figure):
+What is open (the clock report stands in `signoff/pending` with its figure):
 
 - The clock report finds 21 stop-to-row and stop-to-stop pairs over the plan's 56 ps setup clock difference at
   SS (to 93.0 ps) and 23 over its 36 ps hold difference at FF (to 63.1 ps) (run signoff-7), after three
@@ -98,33 +98,31 @@ Figures name the run that made them; `runs/README.rst` has the run table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mesh clock, stop (SS, extracted, after the ECO and the local round) | 909 ps, setup and hold met | setup +9.49 ps, hold +4.51 ps (FF); every local input, the header bits included, at 395 ps | signoff-4 (8b5e433) |
-| stop sign-off | SIGNOFF PASS | PASS, 28 passed, also with `--release` | signoff-4 (8b5e433); PASS, 28 passed, in signoff-5 (ed3cb62) |
-| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-4 (8b5e433) |
-| stop static IR at power-virus power | 1.0% (stop's share) | VSS 0.82% | signoff-4 (8b5e433); VDD 0.37% in stop-8 |
-| main line's stop: setup and hold (SS and FF, extracted, `func` and `shift`) | 909 ps, setup and hold met | setup +2.06 ps, hold +4.97 ps | signoff-6 (d7dffad) |
-| main line's stop: sign-off | SIGNOFF PASS | PASS, 27 passed (`--record`): DRC 0 in the 36 windows run, LVS and routing pass, IR 0.53%, 8.98 mW, 26,175 routed cells | signoff-6 (d7dffad) |
-| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.46% (stop0 VSS), row's own cells 1.86% (VSS) | `scripts/ir_instances.sh` in signoff-5 (ed3cb62) |
-| row static IR at power-virus power | 1.4% (row's share) | VDD 0.99%, VSS 1.18% | signoff-5 (ed3cb62) |
-| row sign-off | SIGNOFF PASS | PASS, 31 passed, also with `--release` | signoff-5 (ed3cb62) |
-| row setup and hold (sign-off, extracted, on the stop's views) | met | setup +8.63 ps (SS), hold +9.34 ps (FF, `shift`; +10.04 ps in `func`) | signoff-5 |
-| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | signoff-5 |
-| row slew | at most 0.32 ns | 0.253 ns at SS (`hub/_32_/Y`) | signoff-5 |
-| row clock slew at TT | at most 60 ps | 26.8 ps | signoff-5 |
-| row flat timing (own check) | met | FAIL: hold -5.3 ps at FF on 132 stop-to-row endpoints (stop 7 into the east stage); setup met (+5.2 ps at SS) | signoff-5 |
-| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 25 pairs to 86.3 ps, 34 pairs to 56.1 ps | signoff-5 |
-| row scan shift (own check) | every chain shifts | PASS | signoff-5 |
-| hand-off views (own check) | every view written and read back | HANDOFF PASS | signoff-5 (ed3cb62) |
+| mesh clock, stop (SS and FF, extracted, `func` and `shift`) | 909 ps, setup and hold met | setup +2.06 ps, hold +4.97 ps (FF); in `shift` every register behind a clock gate timed | signoff-6 (d7dffad) |
+| stop sign-off | SIGNOFF PASS | PASS, 28 passed, also with `--release` | signoff-6 (d7dffad); `--release` in signoff-7 |
+| stop DRC, LVS, routing | clean | DRC 0 in the 36 windows run, LVS and routing pass | signoff-6 |
+| stop static IR at power-virus power | 1.0% (stop's share) | 0.53% | signoff-6 |
+| static IR at 1.25 x power-virus power | at most 3% per rail | worst stop instance 2.10% (stop0 VSS), row's own cells 1.85% (VSS) | `scripts/ir_instances.sh` in signoff-7 (0fdb2c8) |
+| row static IR at power-virus power | 1.4% (row's share) | VDD 0.97%, VSS 1.14% | signoff-7 (0fdb2c8) |
+| row sign-off | SIGNOFF PASS | PASS, 31 passed, also with `--release` | signoff-7 (0fdb2c8) |
+| row setup and hold (sign-off, extracted, on the stop's views) | met | setup +10.04 ps (SS), hold +6.09 ps (FF, `shift`; +7.08 ps in `func`) | signoff-7 |
+| row routing, DRC, LVS | clean | no router marker, DRC 0 in the 156 windows run, LVS clean | signoff-7 |
+| row slew | at most 0.32 ns | 0.282 ns at SS (`east_stage/outbound_gate/gate/CLK`) | signoff-7 |
+| row clock slew at TT | at most 60 ps | 21.8 ps | signoff-7 |
+| row flat timing (own check) | met | PASS: setup +10.0 ps at SS; hold +4.8 ps (`func`) and +3.8 ps (`shift`) at FF, stop to row +10.9 ps | signoff-7 |
+| row clock report (own check) | plan's 56 ps (SS) and 36 ps (FF) | FAIL: 21 pairs to 93.0 ps, 23 pairs to 63.1 ps | signoff-7 |
+| row scan shift (own check) | every chain shifts | PASS | signoff-7 |
+| hand-off views (own check) | every view written and read back | HANDOFF PASS | signoff-7 (0fdb2c8) |
 | uncontended pass-through | at most 5 cycles | 4 cycles | bench `test=latency` |
 | starvation flag to throttle | at most 6 cycles | 4 cycles | bench `test=throttle` |
 | credit loop shortfall | 0 | 0 | bench `test=power_virus` |
 | SLVT share | at most 32% of cells | stop 3.2% (833 of 26,398) after the ECO, row 4.2% of its logic cells routed | stop-9, row-9 |
 | stop outline | about 4:1 at 54%, at most 6,509 um2 | 160.704 x 40.500 um (6,508.5 um2), 54.00% at the floorplan, 66.6% routed | signoff-3 (1263102) |
-| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-11; floorplan check PASS in signoff-5 |
-| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | signoff-5 |
-| cells per stop | 26,000 planned | 18,345 at synthesis (E = 5), 26,398 routed (5,123 hold buffers) | signoff-3 (1263102), `make cell-classes` |
-| row's own cells | 13,000 planned | 10,992 at synthesis, 26,690 routed | signoff-5 |
-| power at power-virus activity | | row 80.4 mW; one stop 8.86 mW | signoff-5 (ed3cb62); signoff-4 (8b5e433) |
+| row channels | at most 10 um | 8.64 (north), 8.64 (south), 5.18 (ends) um | row-11; floorplan check PASS in signoff-7 |
+| row die | at most 78,991 um2 | 1,296.000 x 57.780 um (74,882.9 um2) | signoff-7 |
+| cells per stop | 26,000 planned | 18,482 at synthesis (E = 5), 26,175 placed and routed (sign-off's count) | signoff-6 (d7dffad) |
+| row's own cells | 13,000 planned | 10,992 at synthesis, 28,544 routed (every cell but fill, taps and the stops; 7,975 hold cells) | signoff-7 |
+| power at power-virus activity | | row 81.65 mW; one stop 8.98 mW | signoff-7 (0fdb2c8); signoff-6 (d7dffad) |
 
 ## Using the repository
 
