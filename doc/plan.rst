@@ -1024,8 +1024,8 @@ leave out, is given in the protocol models document, and each counterexample bec
        36 nm or longer, so a gap at a line end beside a long edge, or between two line ends, is reported by
        neither (found by reading the deck). The check does not measure the wider line-end spacings of the
        kit's S.2 to S.6 rules, which the deck drops in the same way. Its negative run
-       (``scripts/metal_spacing_fault.sh``, in CI) draws three such gaps and two legal controls and must fail
-       with four markers
+       (``scripts/metal_spacing_fault.sh``, in CI) draws four such gaps and two legal controls and must fail
+       with five markers on M3
 
 RTL freeze
 ----------

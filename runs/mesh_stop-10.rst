@@ -48,7 +48,7 @@ Changes
   reads ``FAIL pins/clearance/M3: 32 M3 pins within 0.018 um of the grid with 0.1 um of reach``, and passes
   M4 (run by hand with the flow's ``run`` target on a copy of that database).
 - ``scripts/metal_spacing.sh`` and ``scripts/metal_spacing.drc``: every gap on M1 to M3, drawing and pin
-  shapes together, Euclidean, at 18 nm; ``scripts/metal_spacing_fault.sh`` (in CI) draws five such gaps and two
+  shapes together, Euclidean, at 18 nm; ``scripts/metal_spacing_fault.sh`` (in CI) draws four such gaps and two
   legal controls and must see five markers on M3.
 
 The same trial route on the new placement and global route (two threads) left no router marker and no gap
