@@ -143,13 +143,13 @@ Checks of the stop at 18901e0
 - ``scripts/metal_spacing.sh mesh_stop`` (GDS 47d105f5...): no two edges of M1, M2 or M3 closer than 18 nm,
   ``METAL SPACING PASS``.
 - ``make mesh_stop-check-final``: every item passes, ``pins/clearance/M3`` and ``/M4`` with 0 pins.
+- ``scripts/scan_shift.sh mesh_stop`` (in the clone): ``SCAN SHIFT PASS``, 107 s of simulation.
+- ``scripts/clock_report.sh mesh_stop`` (in the clone, on the ``--record`` run's parasitics): ``CLOCK REPORT
+  PASS``, 27 s.
 
 ``runs/mesh_stop-stop-10.png`` is this stop, drawn by ``make mesh_stop-routed-picture
 MESH_STOP_ROUTED_PICTURE=...`` in the clone (flops orange, hold buffers crimson, port buffers blue, the clock
 tree green, other logic grey).
-- ``scripts/scan_shift.sh mesh_stop`` (in the clone): ``SCAN SHIFT PASS``, 107 s of simulation.
-- ``scripts/clock_report.sh mesh_stop`` (in the clone, on the ``--record`` run's parasitics): ``CLOCK REPORT
-  PASS``, 27 s.
 
 A row on the first stop
 -----------------------
