@@ -11,14 +11,20 @@
 # together, since a pin's shape is metal of that layer.
 #
 #   klayout -b -r scripts/metal_spacing.drc -rd input=GDS -rd top=CELL \
-#     -rd report=OUT.lyrdb -rd summary=OUT.txt [-rd threads=N]
+#     -rd report=OUT.lyrdb [-rd summary=OUT.txt] [-rd threads=N]
+#
+# Sign-off runs it as an own deck ([decks] own in each level's sign-off
+# configuration), which passes top_cell in place of top and no summary; each
+# layer's markers are then the item own/metal_spacing/LAYER.S.1.floor.
 #
 # The summary holds one line per layer, "LAYER markers N", then up to 50
 # marker places per layer (centre of the gap, um), then "done". A marker is a
 # pair of edges; where two corners face each other, each pair of their edges
 # is one.
 
-source($input, $top)
+top_name = $top || $top_cell
+top_name || raise("no top cell: give top (or top_cell)")
+source($input, top_name)
 report("Metal spacing floor (18 nm, every edge)", $report)
 deep
 threads(($threads || "4").to_i)
@@ -26,10 +32,11 @@ threads(($threads || "4").to_i)
 floor = 18.nm
 layers = [["M1", 19], ["M2", 20], ["M3", 30]]
 
-File.open($summary, "w") do |out|
+summary = $summary ? File.open($summary, "w") : File.open(File::NULL, "w")
+summary.tap do |out|
   layers.each do |name, number|
     markers = (input(number, 0) + input(number, 251)).space(floor, euclidian)
-    markers.output("#{name}.S.1 floor", "#{name}: two edges closer than 18 nm, short edges included")
+    markers.output("#{name}.S.1.floor", "#{name}: two edges closer than 18 nm, short edges included")
     pairs = markers.flatten.data
     out.puts "#{name} markers #{markers.count}"
     shown = 0
@@ -44,3 +51,4 @@ File.open($summary, "w") do |out|
   end
   out.puts "done"
 end
+summary.close

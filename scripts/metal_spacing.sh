@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Spacing floor of M1 to M3 on a level's final GDS, every edge measured
-# (scripts/metal_spacing.drc says why sign-off's deck is not enough here).
+# (scripts/metal_spacing.drc says why the flow's deck is not enough here).
+# Sign-off runs the same deck as an own deck; this script runs it alone and
+# prints the markers' places.
 #
 #   scripts/metal_spacing.sh mesh_stop|mesh_row [GDS]
 #

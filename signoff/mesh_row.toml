@@ -8,6 +8,12 @@ synth = "build/mesh_row/results/asap7/mesh_row/base/1_2_yosys.v"
 odb = "build/mesh_row/results/asap7/mesh_row/eco/6_final.odb"
 gds = "build/mesh_row/results/asap7/mesh_row/eco/6_final.gds"
 
+# The kit's M1 to M3 spacing floor of 18 nm at every edge, line ends and pad
+# sides included, over the whole GDS (scripts/metal_spacing.drc says why the
+# flow's deck alone does not measure it)
+[decks]
+own = ["scripts/metal_spacing.drc"]
+
 [[macro]]
 name = "mesh_stop"
 lef = "build/mesh_stop_views/mesh_stop.lef"

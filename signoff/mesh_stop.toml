@@ -8,6 +8,12 @@ synth = "build/mesh_stop/results/asap7/mesh_stop/base/1_2_yosys.v"
 odb = "build/mesh_stop/results/asap7/mesh_stop/eco/6_final.odb"
 gds = "build/mesh_stop/results/asap7/mesh_stop/eco/6_final.gds"
 
+# The kit's M1 to M3 spacing floor of 18 nm at every edge, line ends and pad
+# sides included, over the whole GDS (scripts/metal_spacing.drc says why the
+# flow's deck alone does not measure it)
+[decks]
+own = ["scripts/metal_spacing.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mesh_stop/func.sdc"]
