@@ -338,6 +338,22 @@ routing; runs that did not reach them read "not run".
      - 0 (router: 12,555 ... 0 in 7 iterations, 34 min; ECO 1,031 ... 0; local round 816 ... 0)
      - 6,508.5 (die)
      - ``mesh_stop-10.rst``
+   * - signoff-8, both levels from an empty build folder with the flow of 18901e0 (``make mesh_stop-final``,
+       then ``make mesh_stop-views mesh_row-final``), sign-off at 580de9b's configuration (own M1 to M3
+       spacing deck)
+     - both
+     - GDS of both; stop SIGNOFF PASS, 27 passed (``--record``), 28 with ``--release``; row SIGNOFF PASS, 30
+       passed (``--record``), 31 with ``--release``; metal spacing, floorplan, scan shift, IR instances and
+       hand-off pass; flat timing FAIL (setup -2.4 ps at SS, ``local_out_ready[6]`` and ``[7]``); row clock
+       report FAIL
+     - +1.39 (stop), +9.71 (row), sign-off, extracted
+     - 0
+     - +2.84 (FF, stop), +9.02 (FF, row)
+     - 0
+     - 0 (stop's router 7 iterations; row's first route ended with 2 markers at stop 7's east edge, routing ECO
+       660 ... 0)
+     - 6,508.5 (stop), 74,882.9 (row)
+     - ``signoff-8.rst``
    * - stop-eco-route, the stop's ECO routing with nets split on a pin taken off first
      - ``mesh_stop``
      - ECO detailed route, one session, routed clean (three sessions in signoff-2)
