@@ -1,24 +1,20 @@
 Integrating the mesh row
 ========================
 
-The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run signoff-7), which the
+The mesh row (``mesh_row``) is one hard block, 1,296.000 um long and 57.780 um high (run signoff-8), which the
 chip places once for each of the eight rows of its 8x8 mesh, between the core tiles to the north and the
 last-level cache slices to the south. It holds eight mesh stops (``stop0`` at the west end to ``stop7`` at the
 east end) and the row's own logic in channels of 8.64 um (north and south) and 5.184 um (ends). It has no
 macros. What is seen at its ports is specified in *Interface of the mesh row and the mesh stop*, and its
 structure in *Plan of the mesh row*.
 
-**Release 1.1. Both levels read SIGNOFF PASS.** The GDS and views come from run signoff-7 (commit 0fdb2c8):
-the row reads SIGNOFF PASS with 31 groups passed, also with ``--release``, and the stop, whose databases are
-those of run signoff-6 (commit d7dffad), with 28. Of our own checks only the clock report fails; it is listed
-under Open items. Release 1.1 mends the three faults of release 1.0, in the stop's reset and allocation and in
-``mesh_row_shift.sdc``, which the release notes give. Figures here are release 1.1's unless a line names
-another run.
-
-**Release 1.1's GDS breaks the kit's M3 spacing (M3.S.1, 18 nm) at 29 north and south pins of every stop**,
-which end 13 nm from a pad of the stop's grid, a gap that sign-off's DRC deck does not measure (release notes,
-Faults found after release 1.1). The stop's flow is mended on the main line (run stop-10); the row has not
-been laid out and signed off again on it.
+**Release 1.2. Both levels read SIGNOFF PASS.** The GDS and views come from run signoff-8 (flow of commit
+18901e0): the row reads SIGNOFF PASS with 31 groups passed with ``--release``, and the stop with 28. Sign-off
+measures the kit's 18 nm spacing on M1 to M3 at every edge of each level's whole GDS and finds no gap under it.
+Of our own checks the row's clock report fails, and flat timing of the row misses setup by 2.4 ps on two local
+ports; both are listed under Open items. Release 1.2 mends the M3 spacing fault of release 1.1, whose GDS has
+29 north and south pins of every stop 13 nm from a pad of the stop's grid (release notes, Faults found after
+release 1.1): do not use release 1.1's GDS. Figures here are release 1.2's unless a line names another run.
 
 Placement
 ---------
@@ -28,14 +24,16 @@ from its west edge. It uses every metal layer up to M9, with signals on M1 to M7
 abstract blocks all of them, so the chip routes nothing over it.
 
 Stop n lies from x = 5.184 + 160.704 n um to 165.888 + 160.704 n um and from y = 8.640 um to 49.140 um,
-measured from the row's south-west corner. Its north, south and local pins fall within that span of x.
+measured from the row's south-west corner. Its north, south and local pins fall within that span of x. Their exact places are those of the hand-off's
+abstract; some differ from release 1.1's, since release 1.2 moved 29 of each stop's M3 pins (release notes).
 
 Pins
 ----
 
 All budgets are external delays, input and output alike, with a minimum of 0 ps. They count from the clock at one
-of the row's own registers near the mean arrival, which sign-off found 617.1 ps after ``mesh_clk`` at SS and 339.0
-ps at FF on the row of run signoff-7 (release 1.0, run signoff-4: 620.5 and 338.3 ps). The partner's side of each
+of the row's own registers near the mean arrival, which sign-off found 620.5 ps after ``mesh_clk`` at SS on the row of
+run signoff-8; at FF it takes another register, 341.2 ps after ``mesh_clk`` in flat timing, which takes the
+same register there (release 1.1, run signoff-7: 617.1 and 339.0 ps). The partner's side of each
 path must fit in its budget at SS and hold at FF, its own skew to the row included. Sign-off drives every input
 with a ``BUFx2_ASAP7_75t_R`` and loads every output with 4 fF.
 
@@ -294,8 +292,8 @@ Power
 -----
 
 At power-virus activity (the testbench's run that drives every port of every stop as fast as credits allow for
-20,000 cycles, payloads toggling half their bits) sign-off reads 81.65 mW for the row at TT (run signoff-7), about
-117 mA for each rail at 0.70 V. One stop alone reads 8.98 mW (run signoff-6).
+20,000 cycles, payloads toggling half their bits) sign-off reads 81.43 mW for the row at TT (run signoff-8), about
+116 mA for each rail at 0.70 V. One stop alone reads 8.99 mW (run signoff-8).
 
 Timing the row
 --------------
@@ -369,24 +367,29 @@ parasitics, in both modes at both corners, with the port budgets counted from th
 own registers as at sign-off. Flat timing reads worse than sign-off on the stop's views at the local inputs,
 since the views carry no variation inside a stop.
 
-.. list-table:: Sign-off on the stop's views against flat timing (run signoff-7)
+.. list-table:: Sign-off on the stop's views against flat timing (run signoff-8)
    :header-rows: 1
 
    * - check
      - sign-off, stops as views
      - flat
    * - ``func`` setup, SS
-     - +10.04 ps
-     - +10.0 ps, at the same port (``north_in_flit[735]``); the local inputs met
+     - +9.71 ps (``north_in_flit[639]``)
+     - -2.4 ps from ``local_out_ready[6]`` into stop 6's ``ingress[2].bank.head_route[0][0]``, -2.3 ps on the
+       same path of stop 7 (2 endpoints, TNS -4.6 ps); +16.1 ps inside a stop, +22.9 ps stop to stop
    * - ``func`` hold, FF
-     - +7.08 ps
-     - +4.8 ps at ``local_out_ready[3]`` into stop 3; stop to row +10.9 ps, inside a stop +10.0 ps
+     - +9.02 ps
+     - +9.0 ps inside the row; inside a stop +9.3 ps, stop to row +12.2 ps
    * - ``shift`` hold, FF
-     - +6.09 ps
-     - +3.8 ps; stop to row +10.9 ps
+     - +9.02 ps
+     - +9.0 ps; stop to row +12.2 ps
    * - ``shift`` setup, SS
-     - +835.7 ps
-     - +835.7 ps
+     - +837.2 ps
+     - +837.2 ps
+
+The two setup misses are on ``local_out_ready``, which keeps 350 ps inside the stop for its feedthrough to
+``local_out_valid`` while the row delivers it later (design review, row 21); the row's port buffer on it is SLVT
+already. They stand under Open items.
 
 Both now time ``shift`` with ``scan_en`` free, and both clock the registers behind the clock gates through them.
 In release 1.0 (run signoff-5) flat hold read -5.3 ps on 132 stop-to-row endpoints (``stop7`` into the east
@@ -398,11 +401,11 @@ IR per stop instance
 The IR limit is 3% per rail (21.0 mV at 0.70 V) at 1.25 times power-virus power, and it is held in every stop
 instance. ``scripts/ir_instances.sh`` takes each instance's own power-virus activity, scales the stop's map to
 1.25 times it, and adds the row grid's drop at that instance's pins at the same scale. Sign-off holds each
-level to its own share at power-virus power. The row's grid read VDD 0.97% and VSS 1.14% against 1.4% (run
-signoff-7; 1.65% on VDD in run row-9, before one more VDD strap in each end channel), and the stop read 0.53%
-against 1.0% (run signoff-6).
+level to its own share at power-virus power. The row's grid read VDD 0.99% and VSS 1.24% against 1.4% (run
+signoff-8; 1.65% on VDD in run row-9, before one more VDD strap in each end channel), and the stop read 0.58%
+against 1.0% (run signoff-8).
 
-.. list-table:: Worst drop at 1.25 times power-virus power (run signoff-7, ``build/handoff/ir/worst.csv``)
+.. list-table:: Worst drop at 1.25 times power-virus power (run signoff-8, ``build/handoff/ir/worst.csv``)
    :header-rows: 1
 
    * - instance
@@ -411,81 +414,83 @@ against 1.0% (run signoff-6).
      - VSS (%)
      - VSS at x, y (um)
    * - ``stop0``
-     - 1.234
-     - 57.3, 33.5
-     - 2.101
-     - 5.6, 25.1
+     - 1.170
+     - 79.4, 47.5
+     - 2.142
+     - 5.5, 28.9
    * - ``stop1``
-     - 1.040
-     - 282.7, 25.9
-     - 0.963
-     - 325.8, 18.1
+     - 1.064
+     - 272.0, 24.3
+     - 0.869
+     - 240.1, 47.8
    * - ``stop2``
-     - 1.337
-     - 486.5, 17.8
-     - 0.983
-     - 442.9, 25.7
+     - 1.216
+     - 487.1, 23.2
+     - 1.030
+     - 432.2, 24.0
    * - ``stop3``
-     - 1.262
-     - 647.2, 17.8
-     - 1.044
-     - 647.2, 18.1
+     - 1.280
+     - 592.9, 24.3
+     - 1.016
+     - 612.6, 27.3
    * - ``stop4``
-     - 1.241
-     - 764.7, 25.9
-     - 1.092
-     - 722.2, 47.3
+     - 1.245
+     - 754.1, 24.3
+     - 1.123
+     - 722.2, 47.8
    * - ``stop5``
-     - 1.274
-     - 860.9, 33.5
-     - 1.010
-     - 832.9, 27.3
+     - 1.173
+     - 883.0, 47.5
+     - 1.007
+     - 812.2, 28.9
    * - ``stop6``
-     - 0.964
-     - 1,086.3, 25.9
-     - 0.899
-     - 1,021.6, 33.8
+     - 0.985
+     - 987.7, 28.1
+     - 0.839
+     - 1,043.7, 47.8
    * - ``stop7``
-     - 1.813
-     - 1,290.0, 17.8
-     - 0.941
-     - 1,246.0, 23.5
+     - 1.851
+     - 1,284.7, 34.0
+     - 1.064
+     - 1,235.7, 24.0
    * - row's own cells
-     - 1.696
-     - 1,293.6, 29.2
-     - 1.854
-     - 0.1, 34.8
+     - 1.665
+     - 1,293.8, 33.5
+     - 1.931
+     - 0.1, 24.0
 
 Each figure is the instance's worst point with the row's drop at its nearest tap, and each lies where the hand-off's
 ``ir/worst.txt`` puts it, in um from the row's south-west corner. The limit is 3% on every line. The worst instance,
-``stop0`` VSS, is 0.66% of its own and 1.47% of the row's (run signoff-7, ``build/ir_instances/report.txt``).
+``stop0`` VSS, is 0.72% of its own and 1.46% of the row's (run signoff-8, ``build/ir_instances/report.txt``).
 
 Open items
 ----------
 
-The clock differences and the M3 spacing stand in ``signoff/pending`` with their figures. The clock figures are
-from run signoff-7 (commit 0fdb2c8).
+The clock differences, flat timing and the line-end spacings stand in ``signoff/pending`` with their figures,
+all from run signoff-8.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
+   * - flat timing
+     - ``func`` setup at SS misses by 2.4 ps from ``local_out_ready[6]`` into stop 6 and by 2.3 ps into stop 7
+       (under Timing the row); sign-off on the stop's views meets it with +9.71 ps
    * - clock differences
-     - 21 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 93.0 ps) and 23 over the
-       36 ps allowed for hold at FF (to 63.1 ps); sign-off and flat timing meet setup and hold on every such pair
+     - 29 stop-to-row and stop-to-stop pairs over the 56 ps allowed for setup at SS (to 104.6 ps) and 24 over the
+       36 ps allowed for hold at FF (to 54.1 ps); sign-off meets setup and hold on every such pair
    * - timing models
      - the row's minimum clock tree path stands above its maximum, and each output has one clock-to-output arc,
        its longest path (under Timing the row)
-   * - M3 spacing
-     - release 1.1: 29 of each stop's 907 M3 pins end 13 nm from a pad of the stop's grid, under the kit's
-       18 nm (M3.S.1), and 3 more lie on a track 15 nm from a pad's side, in all eight stops; sign-off's deck
-       does not measure a gap at an edge shorter than 36 nm, and ``scripts/metal_spacing.sh`` stands in for it
-       (``signoff/pending``). The stop of run stop-10 passes it; the row has not been built on that stop
+   * - M1 to M3 line-end spacing
+     - sign-off measures the kit's 18 nm floor at every edge of the whole GDS with the project's own deck; the
+       kit's wider line-end spacings (S.2 to S.6), which the flow's deck drops at edges shorter than 36 nm, are
+       not measured
    * - clean build
-     - the release build is run signoff-6's clean call (commit 464a99f, restarted at d7dffad) continued at
-       commit 0fdb2c8 from the row's routing ECO (run signoff-7); one ``make signoff`` from a clean checkout with
-       SIGNOFF PASS at both levels has not been run (about 7.5 hours on the build machine)
+     - the release build is run signoff-8, both levels built from an empty build folder in two make calls and
+       signed off one by one; one ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels has not
+       been run
 
-The DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked, and the stops were traced to
-their pins only in the row's LVS.
+The flow's DRC deck ran on 156 of the row's 780 windows, so the other 624 were not checked by it (the own deck
+read them all), and the stops were traced to their pins only in the row's LVS.

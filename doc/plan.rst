@@ -282,8 +282,9 @@ short edges use M4, because the M6 straps run to those edges. The 306 pins of a 
 The outermost rails are VSS, 0.27 um inside the north and south edges, and where a VSS strap on M5 crosses
 one, the grid's M2-to-M5 stack leaves an M3 pad of 90 by 34 nm whose near edge lies 13 nm beyond the end of a
 pin on its track or on the two beside it. Pin and pad are both fixed shapes: the detailed router neither
-reports nor mends the gap, and the deck that sign-off runs does not measure it either, since the pin's end is
-an edge shorter than 36 nm (see Verification). Once the grid is built, ``flow/mesh_stop/pin_clearance.tcl``
+reports nor mends the gap, and the flow's deck, which sign-off runs, does not measure it either, since the
+pin's end is an edge shorter than 36 nm; the project's own deck, which sign-off runs beside it, does (see
+Verification). Once the grid is built, ``flow/mesh_stop/pin_clearance.tcl``
 moves every M3 pin that, taken 0.1 um further into the die for its wire, comes nearer to a grid shape than
 M3's spacing of 18 nm, to the nearest track that is clear of the grid and three tracks or more from every other
 pin on that edge (29 of 907 pins, by at most 0.072 um, in run stop-10). The floorplan check fails on any pin
@@ -1016,14 +1017,17 @@ leave out, is given in the protocol models document, and each counterexample bec
      - in CI, the placed design against utilization, pin sides, keep-outs, chains and routing layers, and
        the stop's pins against the grid (every M3 and M4 pin, taken 0.1 um into the die, at least its layer's
        spacing from every grid shape)
-   * - metal spacing (``scripts/metal_spacing.sh``, ``make mesh_stop-check-spacing`` and
-       ``mesh_row-check-spacing``)
-     - on each level's final GDS, the stops' included in the row's, no two edges of M1, M2 or M3 closer than
-       the kit's 18 nm, Euclidean, however long the edges. The deck that sign-off runs keeps its S.1 marker on
-       these layers only where neither edge is shorter than 36 nm, and its S.2 marker only where no edge is
-       36 nm or longer, so a gap at a line end beside a long edge, or between two line ends, is reported by
-       neither (found by reading the deck). The check does not measure the wider line-end spacings of the
-       kit's S.2 to S.6 rules, which the deck drops in the same way. Its negative run
+   * - metal spacing (``scripts/metal_spacing.drc``, run by sign-off as an own deck, item
+       ``own/metal_spacing``; ``scripts/metal_spacing.sh``, ``make mesh_stop-check-spacing`` and
+       ``mesh_row-check-spacing`` run it alone)
+     - on each level's whole final GDS, the stops' included in the row's, no two edges of M1, M2 or M3 closer
+       than the kit's 18 nm, Euclidean, however long the edges. The flow's deck, which sign-off also runs,
+       keeps its S.1 marker on these layers only where neither edge is shorter than 36 nm, and its S.2 marker
+       only where no edge is 36 nm or longer, so a gap at a line end beside a long edge, or between two line
+       ends, is reported by neither (found by reading the deck). The check does not measure the wider line-end
+       spacings of the kit's S.2 to S.6 rules, which the flow's deck drops in the same way. Sign-off's drc
+       failed on the item once, on a routed stop's GDS with one M3 wire drawn 12 nm beyond a line end. Its
+       negative run
        (``scripts/metal_spacing_fault.sh``, in CI) draws four such gaps and two legal controls and must fail
        with five markers on M3
 

@@ -1,6 +1,119 @@
 Release notes, mesh row
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 mends the M3 spacing fault of release 1.1 (under Release 1.1, Faults found after release 1.1) and
+hands over both levels laid out again. RTL, constraints, budgets, floorplans and hand-off views are those of
+release 1.1; the stop's pins and the row's north, south and local pins that serve them have moved (below). Both
+levels come from run signoff-8 (``runs/signoff-8.rst``), built from an empty build folder with the flow of commit
+18901e0 and signed off with the configuration of commit 580de9b.
+
+Status
+~~~~~~
+
+Both levels read SIGNOFF PASS from the installed ``signoff`` command, also with ``--release``: the row with 31
+groups passed and the stop with 28. Sign-off's drc now runs the project's M1 to M3 spacing deck on each level's
+whole GDS, and finds no gap under 18 nm. Our own checks: the stop's floorplan check, metal spacing, scan shift
+and clock report pass; the row's floorplan check, metal spacing, scan shift, the IR of every stop instance at
+1.25 times power-virus power and ``make handoff`` pass; the row's flat timing misses setup by 2.4 ps on two
+endpoints, and its clock report fails (Open items).
+
+Changes
+~~~~~~~
+
+* The stop's M5 straps sit on the M3 tracks, and once the grid is built every M3 pin of the stop that, taken
+  0.1 um into the die, comes within 18 nm of a grid shape moves to the nearest clear track (29 of 907 pins, by
+  at most 0.072 um; commit 7ee604e). The row's north, south and local pins take their x from the stop pins that
+  they serve, and the row's own clearance step moves them on from there, so some lie elsewhere than in release
+  1.1: take their places from this release's abstract. Release 1.1's pin places were not compared pin by pin.
+* The stop's local round gives a buffer that drives a net over the slew limit a BUFx24 (commit 18901e0).
+* Sign-off runs ``scripts/metal_spacing.drc`` as an own deck on each level's whole GDS: every gap on M1 to M3,
+  pin shapes included, Euclidean, at 18 nm (commit 580de9b). It failed on a stop GDS with one M3 wire drawn
+  12 nm beyond a line end, which the flow's deck passed.
+
+Figures
+~~~~~~~
+
+Timing is at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at FF as well. Power and IR are at TT
+(0.70 V) under the testbench's power-virus activity. Every figure is from run signoff-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - stop (``mesh_stop``)
+     - row (``mesh_row``)
+   * - setup at SS, sign-off
+     - met at 909 ps
+     - +1.39 ps
+     - +9.71 ps (stops as views)
+   * - hold at FF, sign-off
+     - met
+     - +2.84 ps
+     - +9.02 ps (``func`` and ``shift``)
+   * - flat timing of the row, own check
+     - met
+     -
+     - setup -2.4 ps at SS (2 endpoints); hold +9.0 ps at FF in both modes
+   * - M1 to M3 spacing at every edge, sign-off's own deck
+     - 18 nm
+     - no gap under it
+     - no gap under it (the stops included)
+   * - static drop at power-virus power, sign-off
+     - 1.0% (stop), 1.4% (row)
+     - 0.58%
+     - VDD 0.99%, VSS 1.24%
+   * - static drop at 1.25 times power-virus power, own check
+     - 3% per rail
+     - worst instance ``stop0``, VSS 2.14%
+     - row's own cells, VSS 1.93%
+   * - power at power-virus activity (TT)
+     -
+     - 8.99 mW
+     - 81.43 mW
+   * - clock slew at TT
+     - 60 ps
+     - 32.3 ps
+     - 25.1 ps
+   * - routed cells (sign-off's count)
+     -
+     - 26,418
+     - 28,492 of the row's own, and 8 stops
+   * - outline
+     - 6,509 um2 (stop), 78,991 um2 (row)
+     - 160.704 x 40.500 um
+     - 1,296.000 x 57.780 um
+   * - DRC, LVS, routing
+     - clean
+     - 0 in 36 windows, own deck 0, clean, no marker
+     - 0 in 156 windows, own deck 0, clean, no marker
+
+Open items
+~~~~~~~~~~
+
+* Flat timing (``signoff/pending``): ``func`` setup at SS misses by 2.4 ps from ``local_out_ready[6]`` into
+  stop 6's ``ingress[2].bank.head_route[0][0]`` and by 2.3 ps on the same path of stop 7. Sign-off on the stop's
+  views reads +9.71 ps, since the views carry no variation inside a stop. ``local_out_ready`` keeps 350 ps
+  inside the stop for its feedthrough to ``local_out_valid``, while the row delivers it later; the row's port
+  buffer on it is SLVT already. Release 1.1 read +10.0 ps there.
+* The clock report (``signoff/pending``): 29 stop-to-row and stop-to-stop pairs over the plan's 56 ps setup
+  clock difference at SS (to 104.6 ps) and 24 over its 36 ps hold difference at FF (to 54.1 ps). Sign-off meets
+  setup and hold on every pair.
+* The kit's wider line-end spacings on M1 to M3 (S.2 to S.6) are measured neither by the flow's deck, which drops
+  every marker at an edge shorter than 36 nm, nor by the own deck, which measures the 18 nm floor
+  (``signoff/pending``).
+* The row's own timing models carry one clock-to-output arc an output, its longest path, so hold into the chip
+  from the row's outputs reads too kind on them: time hold at the row's outputs from its netlist and SPEF.
+* One ``make signoff`` from a clean checkout has not been run. Run signoff-8 built both levels from an empty
+  build folder in two make calls (2 h 26 min) and ran sign-off and the own checks one by one.
+
+The flow's DRC deck ran on 36 of the stop's 85 windows and on 156 of the row's 780, so the other windows were
+not checked by it; the own deck read every window. The stops were traced to their pins only in the row's LVS,
+and no test pattern was applied in scan shift.
+
 Release 1.1
 -----------
 
@@ -122,8 +235,7 @@ clean: the deck that it runs keeps an M3 spacing marker only where both edges ar
 is 18 nm. The stop's flow is mended on the main line (commit 7ee604e): its M5 straps sit on the M3 tracks, and the
 pins move off the pads once the grid is built. The stop laid out again (run stop-10, commit 18901e0) reads SIGNOFF
 PASS and has no two edges of M1 to M3 closer than 18 nm (``scripts/metal_spacing.sh``), nor has a row built on that
-run's first stop. The row has not been laid out and signed off on the stop of commit 18901e0, so no release carries
-the fix yet.
+run's first stop. Release 1.2 carries the fix.
 
 Release 1.0
 -----------
