@@ -106,7 +106,7 @@ Row (``build/mesh_row``):
   ``shift``), static drop VDD 0.99% and VSS 1.24% against 1.4%, 81.43 mW, clock slew 25.1 ps at TT, port skew
   21.7 ps at SS, DRC 0 in the 156 windows run and ``own/metal_spacing`` passed on the whole GDS (the eight
   stops' layout included), LVS and routing clean. It wrote the row's lines of ``runs/signoff.csv``.
-- ``signoff run signoff/mesh_row.toml --release``: RELEASE_ROW.
+- ``signoff run signoff/mesh_row.toml --release`` (``-j 6``): **SIGNOFF PASS, 31 passed**.
 - ``make mesh_row-check-floorplan``: ``ROW FLOORPLAN PASS``; SLVT 382 of 28,492 logic cells (1.3%); 0 row nets
   with M6 inside a stop.
 - ``make mesh_row-check-spacing``: ``METAL SPACING PASS`` (the eight stops' layout included).
