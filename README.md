@@ -17,9 +17,9 @@ boundary stages sit in the channels right over and under each stop's pins, and t
 east half of the south channel. `runs/mesh_stop.png` is the routed stop of the same run.
 
 **Version 1.2 (tag `v1.2`) is the released row: both levels read SIGNOFF PASS, also with `--release`, and sign-off
-now measures the kit's 18 nm M1 to M3 spacing at every edge of each level's whole GDS. Of our own checks the
+measures the kit's 18 nm M1 to M3 spacing at every edge of each level's whole GDS. Of our own checks the
 row's clock report fails, and flat timing of the row misses setup by 2.4 ps on two local ports (below).** Release
-1.2 mends the M3 spacing fault of release 1.1 (`doc/release-notes.rst`, Faults found after release 1.1). Both
+1.2 mends the M3 spacing fault of release 1.1 (*Release notes, mesh row*, Faults found after release 1.1). Both
 levels come from run signoff-8 (`runs/signoff-8.rst`), built from an empty build folder with the flow of commit
 18901e0. This README and the integration notes give its results unless a line names another run. Releases 1.0
 (tag `v1.0`, run signoff-5) and 1.1 (tag `v1.1`, runs signoff-6 and signoff-7) are kept as they were; release
